@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and worked only from the
+requirements and the plan. Each row gives the failing case they showed, its severity, the fix taken
+(or the reason for none) and the test or run that covers it. A second set of cases (S1 to S5) came from
+a later reading of the plan. The status column says whether that test has been run on the design and
+with what result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 26 20 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - Chroma deblocking reads p2 and rewrites p1, and ALF pads at a virtual boundary four rows above
+       each CTU-row boundary, so the planned two stored chroma rows and three stored SAO rows give
+       wrong output.
+     - high
+     - Luma keeps p3 to p0 and deblocked p4; chroma keeps p2 to p0 and deblocked p3 and p4 (the SAO
+       unit of the standard moves chroma SAO of row p3 into the lower CTU's pass); ALF keeps no rows.
+     - bench run ``edges``: strong horizontal edges at CTU-row boundaries in luma and chroma, ALF on
+       both sides, bit-exact against the model
+     - not run yet
+   * - R2
+     - One pass finishes samples of four CTUs with different parameters, but the plan kept one or two
+       records; ALF off in one CTU of a four-region corner left its neighbours' samples unfiltered.
+     - high
+     - Four records a pass (own, left, above, above-left), owner chosen per sample, isolation at the
+       lane inputs while windows keep loading.
+     - bench runs ``corner`` and ``random``
+     - not run yet
+   * - R3
+     - In-place rewrites of boundary rows destroyed data that the next CTU still read, and a read could
+       overtake a queued write.
+     - high
+     - Segments in each producer's column coordinates never share a word, so a pass reads its old
+       segment before writing the new one; a read that matches a queued write waits, checked by an
+       assertion.
+     - bench run ``rows`` (three CTU rows, three CTUs wide); line-buffer assertion in every run
+     - not run yet
+   * - R4
+     - A bottom CTU row shorter than 64 lines broke the tag order, the flush and the coefficient swap.
+     - high
+     - Picture size in the header, CTU height min(64, H - 64cy), last CTU row finished to the picture
+       edge in its own pass, bank swap after the last pass, resynchronization after a tag error.
+     - bench run ``pictures`` (height 72, two pictures with different coefficients, tag error)
+     - not run yet
+   * - R5
+     - Synchronous reset did not reach flops behind closed clock gates, so outputs stayed unknown
+       after reset.
+     - high
+     - Every gate enable forced on while the local reset is asserted; least reset pulse of 8 cycles.
+     - four-state reset simulation; bench run ``core_reset``
+     - not run yet
+   * - R6
+     - The two halves of the ring-to-core handshake were reset apart, so a reset of one domain could
+       create or repeat an access.
+     - high
+     - A reset of either domain returns both halves to a matching state before either acts; the ring
+       slave answers core registers itself while the core is in reset.
+     - bench runs ``core_reset`` and ``ring_reset``
+     - not run yet
+   * - R7
+     - Back-pressure on ``flt_ready`` lost a beat or froze ALF and broke its latency.
+     - high
+     - Output FIFO of at least ceil((9 + 2) x ``LANES`` / 4) beats; ALF reads only with that room free.
+     - bench run ``backpressure``; ALF latency assertion
+     - not run yet
+   * - R8
+     - The kit's SRAM model ORs each write into the old word, which hides stale rows.
+     - medium
+     - The project's own macro model overwrites and returns unknown data after a cycle without a read;
+       it is the macro's model for the bench, gate-level runs and sign-off.
+     - every bench run on the project's model; a mutant or directed case with a stale row
+     - not run yet
+   * - R9
+     - The flop budget left out the windows, column buffers and capture registers.
+     - medium
+     - Column context in spare line-buffer words; budget recounted.
+     - cell and flop count of the trial synthesis in runs/
+     - not run yet
+   * - R10
+     - The central band could not hold the pipeline at the planned density.
+     - high
+     - Band about 50 um, stores and ring slave in the south gap, region densities under 70%.
+     - density report of every placement
+     - not run yet
+   * - R11
+     - The logic budget is about 740 ps a cycle, not 830, and a six-level tree plus a wide adder does not
+       fit one cycle.
+     - medium
+     - Three tree levels moved into the multiply cycles.
+     - placed timing of the ALF lane at the slow corner
+     - not run yet
+   * - R12
+     - The output budget was said to leave too little for clock insertion.
+     - none
+     - No change: port budgets count from the mean clock arrival, and port registers must sit within
+       30 ps of it.
+     - sign-off clock check on port registers
+     - not run yet
+   * - S1
+     - A legal core reset can be shorter than one ring period, so the ring half of the handshake misses
+       it and the last access is repeated after the reset.
+     - high
+     - Every core reset is latched, and the core half of the handshake stays in reset until the ring half
+       has cleared and confirmed it through synchronizers.
+     - bench run ``core_reset`` with the shortest pulse at several phases and both parities
+     - not run yet
+   * - S2
+     - Using a registered ``flt_ready`` loses or duplicates output beats.
+     - high
+     - The output stage is a two-entry skid that accounts for the ready seen one cycle late.
+     - bench run ``backpressure``
+     - not run yet
+   * - S3
+     - The end-of-picture flush lacked the rows that ALF needs at the picture bottom.
+     - high
+     - The last CTU row is finished to the picture edge in its own pass, with no virtual boundary at
+       the bottom.
+     - bench runs ``rows`` and ``pictures`` against the model
+     - not run yet
+   * - S4
+     - A seven-column shift of the ALF region gives a three-sample last beat.
+     - high
+     - The ALF region is shifted by eight columns in every plane.
+     - every bench run checks that each beat is aligned and full
+     - not run yet
+   * - S5
+     - Four parameter records are too few when passes overlap.
+     - high
+     - Each stage latches its own copy of the pass set; the store releases a record only when all stages
+       have taken it.
+     - bench runs ``corner`` and ``random`` with neighbours that differ
+     - not run yet

@@ -1,0 +1,280 @@
+Crepe-ILF specification
+=======================
+
+Crepe-ILF is the in-loop filter of the 4K set-top decoder. It takes reconstructed 4:2:0 samples and
+per-CTU side information from the reconstruction partition on its west edge, applies deblocking, SAO
+and ALF to every CTU, and sends the filtered samples to the frame-store writer on its east edge.
+Configuration and status travel on the register ring along the south edge. The block is hardened
+flat in ASAP7 as ``crepe_ilf``, with one instance on the chip, and runs at 1.06 GHz (943 ps) with nine
+single-port 256 x 256 SRAMs as line buffers.
+
+The ports, the side-information formats and the registers are specified in the interface document
+(Crepe-ILF interface). The filter arithmetic is given in the section Filter arithmetic below. This
+document covers the processing order, the line buffers, the pipeline, clocking, reset, scan and the
+floorplan.
+
+Names
+-----
+
+========================== ===========================================================
+Item                       Name
+========================== ===========================================================
+Level and top module       ``crepe_ilf``
+Modes                      ``func``, ``shift``
+Clocks                     ``clk`` (core), ``ring_clk`` (register ring)
+Resets                     ``rst_n`` (core), ``ring_rst_n`` (ring), both active low
+Sizing parameter           ``LANES``, 2 or 4, set to 2
+Scan chains                ``SCAN_CHAINS`` = 24 (23 core, 1 ring)
+========================== ===========================================================
+
+``LANES`` = 3 is not supported, because the ALF output rows are multiples of eight samples and a
+three-sample beat would not align with the four-sample output beats.
+
+Units
+-----
+
+================== ==================== ===========================================================
+Unit               Module               Function
+================== ==================== ===========================================================
+Input unpacker     ``ilf_unpack``       input registers, record parsing, tag check, resync
+Parameter store    ``ilf_param``        picture header, CTU records, pass sets, ALF coefficients
+Deblocking         ``ilf_dbk``          vertical then horizontal edges, ``LANES`` samples a cycle
+SAO                ``ilf_sao``          edge and band offset, ``LANES`` lanes
+ALF                ``ilf_alf``          7-row window, set selection, ``LANES`` ``ilf_alf_lane``
+Line buffers       ``ilf_lbc``          nine ``ilf_sram``, arbitration, capture registers
+Output packer      ``ilf_pack``         output FIFO, four-sample beats, output skid
+Ring slave         ``ilf_ring``         ring protocol, registers, crossing to the core
+Wrappers           ``ilf_sram``,        SRAM macro, ICG cell, two-flop synchronizer
+                   ``ilf_clock_gate``,
+                   ``ilf_sync``
+================== ==================== ===========================================================
+
+Processing order
+----------------
+
+Samples arrive CTU by CTU in raster order. A CTU (cx, cy) covers luma columns 64cx to 64cx + cw - 1
+and rows 64cy to 64cy + ch - 1, where cw = min(64, W - 64cx) and ch = min(64, H - 64cy) for a picture
+of W x H luma samples (W and H multiples of 8, at most 3840 x 2160). Within a CTU the luma rows come
+first, then the Cb rows, then the Cr rows, each row left to right in beats of four samples. A bottom
+CTU row of a 2160-line picture therefore has 48 luma rows and 24 rows in each chroma plane.
+
+The arrival of CTU (cx, cy) starts a pass. Each filter stage works on one pass at a time and emits,
+in that pass, a fixed region of its own output. The regions are shifted up and left against the CTU,
+because the right and bottom columns and rows of a CTU can only be finished once the next CTU, or the
+next CTU row, has arrived. With X0 = 64cx and Y0 = 64cy in luma (X0 = 32cx and Y0 = 32cy in chroma)
+the regions are:
+
+====== ======= ====================== ====================== ==========================================
+Stage  Plane   Columns                Rows                   Column context from the previous pass
+====== ======= ====================== ====================== ==========================================
+dbk    luma    X0 - 3 to X0 + 60      Y0 - 3 to Y0 + 60      input columns X0 - 4 to X0 - 1
+dbk    chroma  X0 - 2 to X0 + 29      Y0 - 2 to Y0 + 29      input columns X0 - 3 to X0 - 1
+SAO    luma    X0 - 4 to X0 + 59      Y0 - 4 to Y0 + 59      deblocked columns X0 - 5 and X0 - 4
+SAO    chroma  X0 - 4 to X0 + 27      Y0 - 4 to Y0 + 27      deblocked columns X0 - 5 to X0 - 3
+ALF    luma    X0 - 8 to X0 + 55      Y0 - 4 to Y0 + 59      SAO columns X0 - 11 to X0 - 5
+ALF    chroma  X0 - 8 to X0 + 23      Y0 - 4 to Y0 + 27      SAO columns X0 - 11 to X0 - 5
+====== ======= ====================== ====================== ==========================================
+
+In the first CTU column and the first CTU row a range starts at 0, and in the last CTU column and the
+last CTU row it ends at the picture edge. The last CTU row is therefore finished down to the picture
+bottom in its own pass, with no virtual boundary there, and no separate flush is needed.
+
+The bounds follow from the reach of the filters.
+
+- A luma vertical edge at X0 + 64 reads and may change columns X0 + 61 to X0 + 63, so deblocking can
+  finish columns up to X0 + 60. SAO needs one more column on each side and ALF three more.
+- A chroma edge changes at most p1 and p0 and reads p2.
+- The SAO regions are exactly the standard's SAO units, which are the CTUs moved up and left by four
+  samples in every plane, so a SAO pass uses only its own CTU's parameters.
+- ALF places a virtual boundary four rows above every CTU-row boundary in every plane and pads on both
+  sides of it, so ALF never reads across it, and its rows end four rows above the next CTU row.
+- The ALF region is shifted by eight columns in every plane, one more than its reach needs, so that
+  every output beat starts at a multiple of four and holds four samples of the picture.
+
+Every stage therefore emits exactly 64 x 64 luma and 2 x 32 x 32 chroma samples in a pass of an
+inner CTU, which is 6,144 samples, or 3,072 cycles at two lanes.
+
+Parameters of a sample
+----------------------
+
+Each filter takes its parameters from a different unit of the picture, as the standard defines.
+
+- Deblocking uses the CTU that contains each sample: its QP, and the edge flags of the block on the
+  right of a vertical edge or below a horizontal edge. In a pass these are the own CTU, its left
+  neighbour (x < X0), the CTU above (y < Y0) and the above-left CTU.
+- SAO uses the SAO unit, the CTU moved up and left by four samples in every plane (the first units
+  start at 0 and the last run to the picture edge). A SAO pass region is exactly the own CTU's unit.
+- ALF uses the ALF unit, the CTU moved up by four rows. In a pass the columns from X0 on take the own
+  CTU's enable and filter set and the columns left of X0 take the left CTU's.
+
+The parameter store presents the records of a pass (own, left, above, above-left, and the edge flags
+of own and left) together with the pass descriptor, and each stage latches its own copy when it starts
+the pass. A record is released only when all three stages have taken the pass set that needs it, so
+overlapping passes never read a record that was replaced.
+
+In a pass deblocking filters the vertical edges X0, X0 + 8, ..., X0 + 56 of its own CTU and the
+horizontal edges Y0, Y0 + 8, ..., Y0 + 56 over its column range. Chroma edges lie at chroma multiples of
+8 and take the flag of the luma block that contains the co-located luma sample.
+
+Line buffers
+------------
+
+Nine ``fakeram7_256x256`` macros (256 words of 256 bits, one port, registered read) hold what crosses a
+CTU-row boundary: five luma banks L0 to L4 and four chroma banks C0 to C3. A word holds 25 samples of
+10 bits (sample s in bits 10s + 9 to 10s), also for 8-bit video.
+
+Each pass writes one segment for each stored row, three words, in the column coordinates of the stage
+that produces the row. Segments never share a word, so a pass reads the old segment of its CTU and then
+writes the new one, and no other pass touches it.
+
+====== ================================================ ============ =============================
+Bank   Rows above the CTU-row boundary                   Producer     Reader
+====== ================================================ ============ =============================
+luma   p4, fully deblocked                               dbk          SAO
+luma   p3 to p0, vertically deblocked only               dbk          dbk (edge), SAO (p3)
+chroma p4 and p3, fully deblocked                        dbk          SAO
+chroma p2 to p0, vertically deblocked only               dbk          dbk (edge), SAO (p2)
+====== ================================================ ============ =============================
+
+ALF reads no stored rows, because it never reads across a virtual boundary. It reads only its column
+context.
+
+======================== ==================================================================
+Bank and addresses       Contents
+======================== ==================================================================
+L(cx / 12), 0 to 179     luma rows: word (r x 12 + cx mod 12) x 3 + w, r = 0 (p4) to 4 (p0)
+L0, 180 to 255           ALF luma column context, one word a row
+L1, 180 to 255           ALF chroma column context, Cb rows from 180, Cr rows from 218
+L2, 180 to 255           SAO luma column context
+L3, 180 to 255           SAO chroma column context, Cb from 180, Cr from 218
+L4, 180 to 255           deblocking luma column context
+C(cx / 15), 0 to 224     chroma rows: word (r x 15 + cx mod 15) x 3 + w, Cb in slots 0 to 36,
+                         Cr in slots 37 to 73, r = 0 (p4), 1 (p3), 2 to 4 (p2 to p0)
+C(cx / 15), 225 to 239   parameter line: the record of CTU (cx, cy), read by pass (cx, cy + 1)
+C0 to C3, 240 to 255     deblocking chroma column context
+======================== ==================================================================
+
+A luma row of 3,840 columns takes 180 words over five rows, so the luma rows fill 900 of 1,280 words and
+the chroma rows 900 of 1,024. The column context of each stage is kept in one word a row, read before
+the row is used and written back with the new context afterwards.
+
+The controller grants with fixed priority: ALF first, then deblocking and SAO reads, then writes from
+short queues. ALF issues at most one access a cycle and is always granted. A read whose bank and
+address match a queued write waits until the write is done, and an assertion checks that no read
+returns a word with a write pending to it.
+
+Pipeline and throughput
+-----------------------
+
+Deblocking, SAO and ALF each handle ``LANES`` samples a cycle and are joined by valid/ready buffers.
+A pass takes 6,144 / ``LANES`` cycles in each stage plus the row and pass changes, which are overlapped
+with the previous pass. At two lanes that is 3,072 cycles against the budget of 3,300 cycles a CTU,
+which covers 4K120. The inputs and the output at four samples a beat never limit.
+
+ALF
+---
+
+Each lane pre-adds the eight symmetric sample pairs, multiplies them and the centre by the nine
+coefficients, and sums, rounds and clips. From the line-buffer read of a row's column context to the
+first filtered sample of that row in the output FIFO takes exactly 9 cycles:
+
+===== ==============================================================
+Cycle Work
+===== ==============================================================
+0     address and enable at the macro
+1     macro drives the word
+2     word captured beside the macro, window row loaded
+3     isolation AND gates on the lane inputs, pre-adds
+4, 5  nine multiplies and the first three adder-tree levels, carry-save
+6     last three adder-tree levels and the final add
+7     rounding, shift and clip
+8     written into the output FIFO
+===== ==============================================================
+
+ALF reads the line buffer or advances its window only while the output FIFO has at least
+ceil((9 + 2) x ``LANES`` / 4) free beats, so nothing between a read and the FIFO ever stalls and a long
+drop of ``flt_ready`` loses no beat and no read word. The coefficient store holds two banks of 16 luma
+sets and one set each for Cb and Cr; a picture header writes the inactive bank, and the banks swap when
+the previous picture's last pass has left ALF. The sets that a pass can use are loaded into working
+registers at the start of the pass, so no coefficient multiplexer lies on the multiply path.
+
+While a segment has ALF or SAO off, the AND gates at the lane inputs hold the lane datapath still and
+the lane passes the unfiltered sample.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` runs at 943 ps in ``func`` and at 10 ns in ``shift``. ``ring_clk`` runs at 10 ns in both modes
+and is asynchronous to ``clk``.
+
+Each reset passes a two-flop synchronizer of its own domain and is then used synchronously, because no
+ASAP7 scan flop has an asynchronous reset. The synchronized core reset is registered again near each
+unit, and while it is asserted every clock-gate enable of the unit is forced on, so gated flops see the
+reset too. The least reset pulse is 8 cycles of the domain's clock (two synchronizer stages, the local
+register, the gate enable and the flop, with margin).
+
+A reset of one domain alone leaves the other running.
+
+- While the core is in reset, ``rec_ready`` and ``side_ready`` stay low and the ring slave answers
+  accesses to core registers itself, with the error code that the interface document gives.
+- While the ring is in reset, the core keeps filtering with the last configuration it took.
+- Register accesses cross between the domains by a request/acknowledge handshake with toggle
+  synchronizers. A reset of either domain is latched and holds the other half of the handshake in
+  reset until both halves have returned to a matching state, so a reset never creates, repeats or
+  loses an access, whatever the phase of the two clocks.
+
+In ``shift``, ``scan_en`` is 1 and both clocks run at 10 ns. Full scan uses mux-D scan flops. The core
+domain has 23 chains of at most 1,200 flops, balanced and stitched by placement after global
+placement, and the ring domain has one chain of its own. No chain ends on a synchronizer's first
+stage. Every clock gate takes ``scan_en`` on its test enable.
+
+Clock gating and power
+----------------------
+
+Clock gates sit at three levels: a root gate for the filter core (closed when the input buffers are
+empty and the pipeline has drained), a gate for each unit and each lane, and a gate for each register
+group that loads rarely (window rows, coefficient banks, parameter records). Only the input registers,
+the root gate's own logic and the synchronizers stay on the free clock. Per-CTU enables are decoded a
+cycle ahead in the parameter store and registered again beside each group of gates, so no path
+carries an enable across the block and through its decode in one cycle.
+
+Timing budget
+-------------
+
+At the slow corner a cycle of 943 ps leaves about 740 ps for logic and wire: 30 ps of uncertainty,
+about 25 ps of setup, 5% OCV on the clock paths and data (about 50 ps) and a flop's clock-to-output
+(97 ps in RVT, 73 ps in LVT). Paths that cross the block are registered at both ends: the SRAM capture
+registers, the read-data bus into the windows, the reset and the clock-gate enables. Registers on port
+paths are clocked within 30 ps of the mean clock arrival, because port budgets count from that mean.
+
+Cells are RVT first, then LVT, with SLVT only where a path needs it and at most 35% of cells.
+
+Floorplan
+---------
+
+The outline is near-square, within 1.1:1, and sized at the trial synthesis so that standard cells
+fill 53% of the core area outside the macros. The plan's estimate is 48,500 cells and 10,800 um2
+before the tree and repair; with 10% for the tree and repair that gives a core of about 218 x 218 um,
+of which the nine macros (33.25 x 84 um each, 25,140 um2) take about 53%. The trial synthesis replaces
+these estimates; runs/ records the figures.
+
+::
+
+   north   L0 | ch | L1  L2 | ch | L3 | ch | L4          luma row, 84 um
+   west    unpack -> dbk -> sao -> alf -> pack           central band, about 50 um      east
+           C0 | ch | C1   param, ring   C2 | ch | C3     chroma row, 84 um
+   south   clk, rst_n, ring_*, ring_clk, ring_rst_n, scan_*
+
+- Luma macros stand along the north edge and chroma macros along the south edge, with their pins (all
+  on the left edge, M4) facing into channels of about 14 um. Mirrored pairs share a channel.
+- The channels hold the capture and write registers and the bank select, so each macro row delivers
+  one 256-bit read bus to the band, routed over the macros on M5 and M7 (the macros block M1 to M4).
+- The pipeline runs west to east along the central band in data-flow order. The south gap between C1
+  and C2 holds the parameter and coefficient stores and the ring slave. Densities of the band, the
+  channels and the gap are reported at every placement and stay under 70%.
+- Signal pins sit on the west (``rec_``, ``side_``), east (``flt_``) and south (ring, clocks, resets,
+  scan) edges, on M4 and M6.
+- Power: M1 and M2 rails, sparse M5 and M6 straps that also cross the macros' M4 supply pins, and a
+  mesh on M8 and M9 fed from M9. M7 carries no supply straps.
+- One in three M7 tracks, evenly spread, is blocked for the decoder's DRAM buses. Signals route on M2
+  to M7.
