@@ -761,22 +761,22 @@ module ilf_alf
     out_of_reset <= {out_of_reset[6:0], rst_n_local};
   end
 
-  read_to_first_beat: assert property (@(posedge clk) disable iff (!rst_n_local)
+  read_to_first_beat: assert property (@(posedge clk) disable iff (rst_n_local !== 1'b1)
     ($past(step_read_with_output, 8) && (out_of_reset == '1)) |-> (alf_out_valid && alf_out_tag.row_start));
 
-  first_beat_from_step: assert property (@(posedge clk) disable iff (!rst_n_local)
+  first_beat_from_step: assert property (@(posedge clk) disable iff (rst_n_local !== 1'b1)
     (alf_out_valid && alf_out_tag.row_start) |-> $past((step_cycle == 3'd0) && step_output, 8));
 
-  read_data_in_time: assert property (@(posedge clk) disable iff (!rst_n_local)
+  read_data_in_time: assert property (@(posedge clk) disable iff (rst_n_local !== 1'b1)
     (shift_now && step_read) |-> alf_lb_rvalid);
 
-  reads_granted: assert property (@(posedge clk) disable iff (!rst_n_local)
+  reads_granted: assert property (@(posedge clk) disable iff (rst_n_local !== 1'b1)
     (alf_lb_req && !alf_lb_we) |-> alf_lb_gnt);
 
-  issues_hand_over: assert property (@(posedge clk) disable iff (!rst_n_local)
+  issues_hand_over: assert property (@(posedge clk) disable iff (rst_n_local !== 1'b1)
     ((step_cycle == 3'd1) && pending.present) |-> ((issue_remaining == '0) || ((issue_remaining == 6'd1) && issue)));
 
-  beats_in_order: assert property (@(posedge clk) disable iff (!rst_n_local)
+  beats_in_order: assert property (@(posedge clk) disable iff (rst_n_local !== 1'b1)
     beat_accept |-> ((sao_out_tag.plane == buffer_row[fill_buffer].plane)
                      && (sao_out_tag.y == buffer_row[fill_buffer].y)
                      && (sao_out_tag.x == buffer_row[fill_buffer].x_first
@@ -788,10 +788,10 @@ module ilf_alf
                      && (sao_out_tag.last_of_pass == (buffer_row[fill_buffer].last_of_pass && beat_last))
                      && (sao_out_lane_valid == '1)));
 
-  lanes_in_step: assert property (@(posedge clk) disable iff (!rst_n_local)
+  lanes_in_step: assert property (@(posedge clk) disable iff (rst_n_local !== 1'b1)
     lane_valid == {LANES{alf_out_valid}});
 
-  set_not_reloaded_in_use: assert property (@(posedge clk) disable iff (!rst_n_local)
+  set_not_reloaded_in_use: assert property (@(posedge clk) disable iff (rst_n_local !== 1'b1)
     (coef_arrive && valid_c3 && filter_c3) |-> (coef_arrive_slot != set_c3));
 
 endmodule

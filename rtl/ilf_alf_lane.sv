@@ -212,7 +212,7 @@ module ilf_alf_lane (
 
   assign isolated_inputs = {isolated_first, isolated_second, isolated_centre};
 
-  isolated_inputs_still: assert property (@(posedge clk) disable iff (!rst_n_local)
+  isolated_inputs_still: assert property (@(posedge clk) disable iff (rst_n_local !== 1'b1)
     (!in_filter && $past(!in_filter)) |-> $stable(isolated_inputs));
 
 endmodule

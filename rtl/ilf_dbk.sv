@@ -407,11 +407,11 @@ module ilf_dbk
   assign context_rvalid = dbk_lb_rvalid && !read_owner[1];
 
   // ASSERTIONS
-  a_bank_range : assert property (@(posedge clk) disable iff (!rst_n_local)
+  a_bank_range : assert property (@(posedge clk) disable iff (rst_n_local !== 1'b1)
     !dbk_lb_req || dbk_lb_bank < 4'(BANKS));
-  a_one_writer : assert property (@(posedge clk) disable iff (!rst_n_local)
+  a_one_writer : assert property (@(posedge clk) disable iff (rst_n_local !== 1'b1)
     !(rows_write && vertical_write && rows_write_slot == vertical_write_slot));
-  a_writeback_alone : assert property (@(posedge clk) disable iff (!rst_n_local)
+  a_writeback_alone : assert property (@(posedge clk) disable iff (rst_n_local !== 1'b1)
     ((rows_write && writeback_mask[rows_write_slot]) || (vertical_write && writeback_mask[vertical_write_slot])) == 1'b0);
 
 endmodule

@@ -699,9 +699,9 @@ module ilf_dbk_output
   assign capture_base = r_capture_base;
 
   // ASSERTIONS
-  a_lane_in_step : assert property (@(posedge clk) disable iff (!rst_n_local)
+  a_lane_in_step : assert property (@(posedge clk) disable iff (rst_n_local !== 1'b1)
     filtered_valid == {LANES{c2_valid && c2_filter}});
-  a_read_in_range : assert property (@(posedge clk) disable iff (!rst_n_local)
+  a_read_in_range : assert property (@(posedge clk) disable iff (rst_n_local !== 1'b1)
     !issue || beat < 6'(BLOCKS));
 
 endmodule

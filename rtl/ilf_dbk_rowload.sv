@@ -367,7 +367,7 @@ module ilf_dbk_rowload
   end
 
   // ASSERTIONS
-  a_word_free : assert property (@(posedge clk) disable iff (!rst_n_local)
+  a_word_free : assert property (@(posedge clk) disable iff (rst_n_local !== 1'b1)
     !(rvalid && word_wait) || !loaded || (emit && word_finished));
 
 endmodule

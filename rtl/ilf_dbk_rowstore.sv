@@ -224,9 +224,9 @@ module ilf_dbk_rowstore
   assign write = pending;
 
   // ASSERTIONS
-  a_no_overwrite : assert property (@(posedge clk) disable iff (!rst_n_local)
+  a_no_overwrite : assert property (@(posedge clk) disable iff (rst_n_local !== 1'b1)
     !load_pending || !pending);
-  a_single_load : assert property (@(posedge clk) disable iff (!rst_n_local)
+  a_single_load : assert property (@(posedge clk) disable iff (rst_n_local !== 1'b1)
     !(handoff && flush_now && !flush_tail));
 
 endmodule

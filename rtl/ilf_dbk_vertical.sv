@@ -605,7 +605,7 @@ module ilf_dbk_vertical
   end
 
   // ASSERTIONS
-  a_context_row : assert property (@(posedge clk) disable iff (!rst_n_local)
+  a_context_row : assert property (@(posedge clk) disable iff (rst_n_local !== 1'b1)
     !context_used || (fetch_plane == plane && fetch_row == row));
 
 endmodule

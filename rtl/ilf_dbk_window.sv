@@ -102,11 +102,11 @@ module ilf_dbk_window
 
   // ASSERTIONS
   for (genvar s = 0; s < 8; s++) begin : g_check
-    a_no_overclaim : assert property (@(posedge clk) disable iff (!rst_n_local)
+    a_no_overclaim : assert property (@(posedge clk) disable iff (rst_n_local !== 1'b1)
       held[s] != 2'd3);
-    a_single_claim : assert property (@(posedge clk) disable iff (!rst_n_local)
+    a_single_claim : assert property (@(posedge clk) disable iff (rst_n_local !== 1'b1)
       !(vertical_claim && rows_claim && vertical_claim_slot == 3'(s) && rows_claim_slot == 3'(s)));
-    a_release_held : assert property (@(posedge clk) disable iff (!rst_n_local)
+    a_release_held : assert property (@(posedge clk) disable iff (rst_n_local !== 1'b1)
       !release_mask[s] || held[s] != 2'd0);
   end
 

@@ -391,16 +391,16 @@ module ilf_lbc
   assign param_lb_rdata = chroma_capture_q[PARAM] ? chroma_bus : luma_bus;
 
   // ASSERTIONS
-  a_alf_granted : assert property (@(posedge clk) disable iff (!rst_n_local)
+  a_alf_granted : assert property (@(posedge clk) disable iff (rst_n_local !== 1'b1)
     !alf_lb_req || alf_lb_gnt);
 
   for (genvar c = 0; c < CLIENTS; c++) begin : g_client_check
-    a_bank_range : assert property (@(posedge clk) disable iff (!rst_n_local)
+    a_bank_range : assert property (@(posedge clk) disable iff (rst_n_local !== 1'b1)
       !req[c] || bank[c] < 4'(BANKS));
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_check
-    a_no_stale_read : assert property (@(posedge clk) disable iff (!rst_n_local)
+    a_no_stale_read : assert property (@(posedge clk) disable iff (rst_n_local !== 1'b1)
       !(macro_ce[b] && !macro_we[b] && slot_valid[b] && slot_addr[b] == macro_addr[b]));
   end
 

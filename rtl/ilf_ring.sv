@@ -39,6 +39,7 @@ module ilf_ring #(
   localparam logic [2:0] INDEX_STALL   = 3'd3;
   localparam logic [2:0] INDEX_CTU     = 3'd4;
   localparam logic [2:0] INDEX_PICTURE = 3'd5;
+  localparam logic [2:0] INDEX_SCRATCH = 3'd6;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -192,7 +193,6 @@ module ilf_ring #(
   logic        frame_write;
   logic [7:0]  frame_addr;
   logic [31:0] frame_data;
-  logic [31:0] scratch;
   logic [31:0] core_read_data;
   logic        resp_error;
   logic [2:0]  send_index;
@@ -204,7 +204,6 @@ module ilf_ring #(
   logic        respond_error;
   logic        load_read_data;
   logic [31:0] read_data;
-  logic        write_scratch;
   logic        known_addr;
   logic        core_register;
   logic        read_only;
@@ -221,8 +220,10 @@ module ilf_ring #(
       end
       ADDR_STATUS, ADDR_STALL, ADDR_CTU, ADDR_PICTURE:
         core_register = 1'b1;
-      ADDR_SCRATCH:
-        read_only = 1'b0;
+      ADDR_SCRATCH: begin
+        core_register = 1'b1;
+        read_only     = 1'b0;
+      end
       default:
         known_addr = 1'b0;
     endcase
@@ -235,7 +236,6 @@ module ilf_ring #(
     respond_error  = 1'b0;
     load_read_data = 1'b0;
     read_data      = '0;
-    write_scratch  = 1'b0;
     case (state)
       IDLE:
         if (frame_done)
@@ -245,17 +245,24 @@ module ilf_ring #(
           respond        = 1'b1;
           respond_error  = 1'b1;
           load_read_data = !frame_write;
+        end else if (core_register && spoiled) begin
+          respond        = 1'b1;
+          respond_error  = 1'b1;
+          load_read_data = !frame_write;
         end else if (core_register) begin
           state_next = WAIT_LINK;
         end else begin
           respond        = 1'b1;
-          write_scratch  = frame_write;
           load_read_data = !frame_write;
-          read_data      = (frame_addr == ADDR_ID) ? ID_VALUE : scratch;
+          read_data      = ID_VALUE;
         end
       end
       WAIT_LINK:
-        if (ring_link_up) begin
+        if (spoiled) begin
+          respond        = 1'b1;
+          respond_error  = 1'b1;
+          load_read_data = !frame_write;
+        end else if (ring_link_up) begin
           issue      = 1'b1;
           state_next = WAIT_ACK;
         end else if (core_reset_sync) begin
@@ -264,7 +271,11 @@ module ilf_ring #(
           load_read_data = !frame_write;
         end
       WAIT_ACK:
-        if (core_ack_sync == ring_req) begin
+        if (spoiled) begin
+          respond        = 1'b1;
+          respond_error  = 1'b1;
+          load_read_data = !frame_write;
+        end else if (core_ack_sync == ring_req) begin
           respond        = 1'b1;
           load_read_data = !frame_write;
           read_data      = core_read_data;
@@ -328,21 +339,19 @@ module ilf_ring #(
       resp_error <= respond_error;
   end
 
-  // SCRATCH REGISTER
-  logic scratch_clk;
+  // A core reset seen while an access is open, from its header byte to its
+  // response, ends the access with the error code. Without this a request
+  // that arrived before a short reset could be served after it, and the
+  // master could not tell that from a repeat.
+  logic spoiled;
+  logic core_hold_seen;
 
-  ilf_clock_gate u_scratch_gate (
-    .clk         (ring_clk),
-    .enable      (write_scratch || !ring_rst_n_local),
-    .test_enable (scan_en),
-    .gated_clk   (scratch_clk)
-  );
-
-  always_ff @(posedge scratch_clk) begin
-    if (!ring_rst_n_local)
-      scratch <= '0;
-    else
-      scratch <= frame_data;
+  always_ff @(posedge ring_clk) begin
+    core_hold_seen <= core_hold_sync;
+    if (!ring_rst_n_local || respond)
+      spoiled <= 1'b0;
+    else if ((state != IDLE || in_take || (is_header && byte_take)) && core_hold_sync && !core_hold_seen)
+      spoiled <= 1'b1;
   end
 
   // RING HALF OF THE HANDSHAKE
@@ -475,6 +484,28 @@ module ilf_ring #(
     end
   end
 
+  // SCRATCH sits in the core domain, so that a ring access to it tests the
+  // whole path into the core and survives a ring reset.
+  logic [31:0] scratch;
+  logic        scratch_clk;
+  logic        write_scratch;
+
+  assign write_scratch = serve && frame_write && core_index == INDEX_SCRATCH;
+
+  ilf_clock_gate u_scratch_gate (
+    .clk         (clk),
+    .enable      (write_scratch || !rst_n_local),
+    .test_enable (scan_en),
+    .gated_clk   (scratch_clk)
+  );
+
+  always_ff @(posedge scratch_clk) begin
+    if (!rst_n_local)
+      scratch <= '0;
+    else
+      scratch <= frame_data;
+  end
+
   // The read data is not reset, because the ring half may sample it at any
   // time after the acknowledge, also during a core reset.
   always_ff @(posedge clk) begin
@@ -485,6 +516,7 @@ module ilf_ring #(
         INDEX_STALL:   core_read_data <= stat_stall_count;
         INDEX_CTU:     core_read_data <= stat_ctu_count;
         INDEX_PICTURE: core_read_data <= {16'd0, stat_picture_count};
+        INDEX_SCRATCH: core_read_data <= scratch;
         default:       core_read_data <= '0;
       endcase
     end

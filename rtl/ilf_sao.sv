@@ -1430,22 +1430,22 @@ module ilf_sao
   // ASSERTIONS
   // ==========================================================================
 
-  a_return_in_time : assert property (@(posedge clk) disable iff (!rst_n_local)
+  a_return_in_time : assert property (@(posedge clk) disable iff (rst_n_local !== 1'b1)
     sao_lb_rvalid == return_valid);
 
-  a_full_beats : assert property (@(posedge clk) disable iff (!rst_n_local)
+  a_full_beats : assert property (@(posedge clk) disable iff (rst_n_local !== 1'b1)
     dbk_out_valid && dbk_out_ready && !dbk_out_tag.row_end |-> &dbk_out_lane_valid);
 
-  a_stream_plane : assert property (@(posedge clk) disable iff (!rst_n_local)
+  a_stream_plane : assert property (@(posedge clk) disable iff (rst_n_local !== 1'b1)
     wr_accept |-> head.tag.plane == wr_plane);
 
-  a_stream_row_start : assert property (@(posedge clk) disable iff (!rst_n_local)
+  a_stream_row_start : assert property (@(posedge clk) disable iff (rst_n_local !== 1'b1)
     wr_accept |-> head.tag.row_start == (wr_beat == '0));
 
-  a_stream_row_end : assert property (@(posedge clk) disable iff (!rst_n_local)
+  a_stream_row_end : assert property (@(posedge clk) disable iff (rst_n_local !== 1'b1)
     wr_accept |-> head.tag.row_end == wr_last_beat);
 
-  a_no_slot_clash : assert property (@(posedge clk) disable iff (!rst_n_local)
+  a_no_slot_clash : assert property (@(posedge clk) disable iff (rst_n_local !== 1'b1)
     !(wr_write && return_valid && (stream_mask & return_mask) != '0));
 
 endmodule

@@ -143,7 +143,7 @@ module ilf_sao_lane
 
   assign isolated = {first_isolated, centre_isolated, second_isolated, edge_ok_isolated};
 
-  a_isolated_still : assert property (@(posedge clk) disable iff (!rst_n_local)
+  a_isolated_still : assert property (@(posedge clk) disable iff (rst_n_local !== 1'b1)
     !enable && $past(!enable) |-> $stable(isolated));
 
 endmodule

@@ -191,13 +191,13 @@ module ilf_sao_output
   assign busy = head_valid || count != '0 || row_count != '0;
 
   // ASSERTIONS
-  a_beat_overflow : assert property (@(posedge clk) disable iff (!rst_n_local)
+  a_beat_overflow : assert property (@(posedge clk) disable iff (rst_n_local !== 1'b1)
     !(beat_push && !beat_room));
 
-  a_row_overflow : assert property (@(posedge clk) disable iff (!rst_n_local)
+  a_row_overflow : assert property (@(posedge clk) disable iff (rst_n_local !== 1'b1)
     !(row_push && !row_room));
 
-  a_beat_has_row : assert property (@(posedge clk) disable iff (!rst_n_local)
+  a_beat_has_row : assert property (@(posedge clk) disable iff (rst_n_local !== 1'b1)
     !head_load || row_count != '0);
 
 endmodule
