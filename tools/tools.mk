@@ -1,0 +1,20 @@
+GATESYN := $(shell command -v gatesyn)
+LAYPNR := $(shell command -v laypnr)
+
+# SYNTHESIS
+SYNTHESIZE = DESIGN_TOP=$(DESIGN) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) LANES=$(LANES) \
+  SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(KIT_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+  RTL_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc SCAN_ENABLE_FREE=1 \
+  $(if $(SYNTH_KEEP_UNITS),SYNTH_KEEP_UNITS="$(SYNTH_KEEP_UNITS)") \
+  $(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
+
+# LAYOUT
+# The kit's flow runs on the router's own binary. Its platform file sets DONT_USE_CELLS
+# itself, so the project's list goes on the command line.
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(BUILD) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+  SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+FLOW_SCRIPT = $(FLOW) run RUN_SCRIPT=
+
+# EQUIVALENCE
+EQUIVALENCE = THREADS=$(THREADS) LANES=$(LANES) tools/equivalence.sh
