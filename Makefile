@@ -1,0 +1,95 @@
+DESIGN = crepe_ilf
+LANES ?= 2
+THREADS ?= 8
+BUILD ?= build/flow
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# KIT
+KIT = $(FLOW_HOME)/platforms/asap7
+KIT_LIB = $(KIT)/lib/NLDM
+SLOW_LIBS = $(foreach vt,RVT LVT SLVT,\
+  $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+  $(KIT_LIB)/fakeram7_256x256.lib
+KIT_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT)/lef/fakeram7_256x256.lef
+
+# CELLS KEPT OUT
+# DFFHQx4 has no scan twin and DFFASRHQN no reset that scan can keep. Synthesis also leaves
+# out the scan flops, which scan insertion places, and latches other than the clock gate.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFASRHQN*
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFASRHQN* SDF* DHL* DLL*
+
+# STAGES
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+RESULTS = $(BUILD)/results/asap7/$(DESIGN)/base
+REPORTS = $(BUILD)/reports/asap7/$(DESIGN)/base
+FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/m7_reservation.tcl \
+  flow/post_floorplan.tcl flow/scan.tcl flow/pdn.tcl
+PLACE_SCRIPTS = flow/post_global_place.tcl flow/post_detail_place.tcl flow/density.tcl
+
+include tools/tools.mk
+
+.PHONY: synth unit-cells floorplan place checks timing equivalence early floorplan-check picture clean
+.DELETE_ON_ERROR:
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(BUILD)/$(DESIGN)_placed.def
+
+$(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	python3 scripts/cell_report.py $(SYNTH_NETLIST) $(SLOW_LIBS) | tee $(SYNTH_DIR)/cells.txt
+
+# Cells by unit, from a second synthesis that keeps the units' borders.
+UNITS = ilf_unpack ilf_param ilf_dbk ilf_sao ilf_alf ilf_lbc ilf_pack ilf_ring
+unit-cells:
+	mkdir -p $(BUILD)/units
+	$(MAKE) --no-print-directory SYNTH_DIR=$(BUILD)/units SYNTH_KEEP_UNITS="$(UNITS)" $(BUILD)/units/$(DESIGN).v
+	awk '/^=== /{unit=$$2} /cells$$/ && unit {printf "%-18s %8d cells %10.1f um2\n", unit, $$1, $$2; unit=""}' \
+	  $(BUILD)/units/cell_usage.txt | tee $(BUILD)/units/cells_by_unit.txt
+
+$(RESULTS)/1_synth.odb: $(SYNTH_NETLIST) flow/config.mk
+	mkdir -p $(RESULTS)
+	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) do-1_synth
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS)
+	$(FLOW) do-floorplan
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
+	$(FLOW) do-place
+
+$(BUILD)/$(DESIGN)_placed.def: $(RESULTS)/3_place.odb flow/export.tcl
+	$(FLOW_SCRIPT)flow/export.tcl EXPORT_STAGE=3_place EXPORT_DEF=$@ EXPORT_NETLIST=$(BUILD)/$(DESIGN)_placed.v
+
+# CHECKS ON THE PLACED DESIGN
+checks: $(BUILD)/$(DESIGN)_placed.def
+	$(FLOW_SCRIPT)flow/checks.tcl CHECK_STAGE=3_place CHECK_SDC=constraints/func.sdc SCAN_ENABLE_FREE=0
+	$(FLOW_SCRIPT)flow/checks.tcl CHECK_STAGE=3_place CHECK_SDC=constraints/shift.sdc SCAN_ENABLE_FREE=0
+
+timing: $(BUILD)/$(DESIGN)_placed.def
+	$(FLOW_SCRIPT)flow/timing.tcl TIMING_STAGE=3_place SCAN_ENABLE_FREE=0 | tee $(REPORTS)/timing_3_place.txt
+	python3 scripts/cell_report.py $(BUILD)/$(DESIGN)_placed.v $(SLOW_LIBS) | tee $(REPORTS)/cells_3_place.txt
+
+equivalence: $(BUILD)/$(DESIGN)_placed.def
+	$(EQUIVALENCE) $(BUILD)/$(DESIGN)_placed.v $(SYNTH_DIR)/hints $(BUILD)/equivalence $(SLOW_LIBS) -- $(RTL_FILES)
+
+early: $(BUILD)/$(DESIGN)_placed.def
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/$(DESIGN)_placed.def
+
+floorplan-check: $(BUILD)/$(DESIGN)_placed.def
+	python3 scripts/check_floorplan.py $(BUILD)/$(DESIGN)_placed.def
+
+picture: $(BUILD)/$(DESIGN)_placed.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(DESIGN)_placed.def PICTURE_PNG=$(BUILD)/$(DESIGN)_placed.png \
+	  openroad -exit flow/picture.tcl
+
+clean:
+	rm -rf $(BUILD)

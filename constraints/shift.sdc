@@ -1,0 +1,91 @@
+# CLOCKS
+# Both clocks shift at 100 MHz from the tester.
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# CASE ANALYSIS
+# Shift mode: every scan mux selects SI and every clock gate is held open by its test enable.
+set_case_analysis 1 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM has only a typical view, so its own delays take 10% either way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x256]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x256]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 3 [get_ports {rec_* side_*}]
+set_load 10 [get_ports {flt_* ring_in_* ring_out_* scan_*}]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# CLK: CORE SCAN CHAINS
+# The tester drives scan_in and samples scan_out with 30% of the shift period on each side.
+# The last scan_in and scan_out carry the ring domain's chain.
+set ring_chain [expr {[llength [get_ports scan_in*]] - 1}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < $ring_chain} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 3000 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 3000 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+
+# RING_CLK: RING SCAN CHAIN
+set_input_delay {*}$ring -max 3000 [get_ports "scan_in\[$ring_chain\]"]
+set_input_delay {*}$ring -min 0 [get_ports "scan_in\[$ring_chain\]"]
+set_output_delay {*}$ring -max 3000 [get_ports "scan_out\[$ring_chain\]"]
+set_output_delay {*}$ring -min 0 [get_ports "scan_out\[$ring_chain\]"]
+
+# FUNCTIONAL PORTS
+# The tester holds the functional ports while shifting. They keep their functional budgets so
+# that every port path stays timed.
+set west_inputs [get_ports {rec_valid rec_data* rec_plane* rec_x* rec_y* side_valid side_data*}]
+set west_outputs [get_ports {rec_ready side_ready}]
+set_input_delay {*}$core -max 380 $west_inputs
+set_input_delay {*}$core -min 0 $west_inputs
+set_output_delay {*}$core -max 380 $west_outputs
+set_output_delay {*}$core -min 0 $west_outputs
+set east_inputs [get_ports flt_ready]
+set east_outputs [get_ports {flt_valid flt_data* flt_plane* flt_x* flt_y*}]
+set_input_delay {*}$core -max 470 $east_inputs
+set_input_delay {*}$core -min 0 $east_inputs
+set_output_delay {*}$core -max 470 $east_outputs
+set_output_delay {*}$core -min 0 $east_outputs
+set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
+set_input_delay {*}$ring -max 4500 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set_output_delay {*}$ring -max 4500 $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs
+
+# RESETS
+# Both resets are asynchronous and reach only the two-flop synchronizers of their domains.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$ring 0 [get_ports ring_rst_n]
+# A reset may arrive at any time, so its paths are bounded to one core period to keep their
+# skew small, and have no hold check.
+set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# CROSSINGS BETWEEN CLK AND RING_CLK
+# The clocks stay asynchronous while shifting. Chains never cross between them, and the
+# functional crossings keep the bound of the functional mode and no hold check.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# Status and acknowledge toggles back to the ring, bounded the same way.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

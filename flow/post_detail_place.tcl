@@ -1,0 +1,4 @@
+global_connect
+
+set density_stage detail_place
+source flow/density.tcl

@@ -1,0 +1,2 @@
+source flow/scan.tcl
+replace_scan_flops

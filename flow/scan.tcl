@@ -1,0 +1,286 @@
+# Scan twin of a plain flop, or "" for a cell that is no flop.
+proc scan_twin {master} {
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [$master getName] -> drive flavor]} {
+    return SDFHx${drive}_ASAP7_75t_$flavor
+  }
+  return ""
+}
+
+# Clock port that drives a clock pin, through buffers, inverters and clock gates.
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver $pin }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} { set input [$inst findITerm A] }
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# SWAP
+# Every flop becomes its scan twin of the same drive and threshold, with SE on scan_en. SI is
+# left open until the chains are stitched after global placement.
+proc replace_scan_flops {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set scan_enable [port_net $block scan_en]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set twin [scan_twin [$inst getMaster]]
+    if {$twin eq ""} continue
+    set name [$inst getName]
+    set nets {}
+    foreach pin {CLK D QN} { lappend nets [[$inst findITerm $pin] getNet] }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block [$db findMaster $twin] $name]
+    foreach pin {CLK D QN} net $nets {
+      if {$net ne "NULL"} { [$scan_flop findITerm $pin] connect $net }
+    }
+    [$scan_flop findITerm SE] connect $scan_enable
+    incr swapped
+  }
+  foreach inst [$block getInsts] {
+    if {[string match DFF* [[$inst getMaster] getName]]} {
+      utl::error FLW 930 "[$inst getName] ([[$inst getMaster] getName]) has no scan twin."
+    }
+  }
+  utl::info FLW 931 "Replaced $swapped flops by scan flops."
+}
+
+# Removes a driver whose output no longer reaches anything, and what fed only it.
+proc remove_dangling {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver ""
+    set loads 0
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver [$pin getInst] } else { incr loads }
+    }
+    if {$loads || $driver eq ""} return
+    set input "NULL"
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal]} { set input [$pin getNet] }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+proc new_cell {block master name x y} {
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Serpentine order of placed instances (or pins) along horizontal strips.
+proc serpentine {entries strip} {
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry x y
+    set row [expr {$y / $strip}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] [lindex $entry 2]]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+}
+
+# STITCH
+# Flops are ordered along a serpentine of horizontal strips and cut into balanced chains, so
+# each chain covers one compact stretch of the block. A synchronizer's first stage is always
+# followed by its own second stage, so it feeds nothing else and no chain ends on it.
+# The last scan port pair carries the ring domain's chain, the others the core's.
+proc stitch_scan_chains {max_length strip_height chain_file} {
+  set block [ord::get_db_block]
+  set strip [expr {int($strip_height * [$block getDbUnitsPerMicron])}]
+  set core_chains 0
+  while {[$block findBTerm "scan_in\[[expr {$core_chains + 1}]\]"] ne "NULL"} { incr core_chains }
+  if {$core_chains < 1 || [$block findBTerm "scan_out\[$core_chains\]"] eq "NULL"} {
+    utl::error FLW 932 "The scan ports give no core chain besides the ring's."
+  }
+
+  set flops(clk) {}
+  set flops(ring_clk) {}
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set clock [clock_source [$inst findITerm CLK]]
+    if {![info exists flops($clock)]} {
+      utl::error FLW 933 "[$inst getName] is clocked from '$clock', neither clk nor ring_clk."
+    }
+    lappend flops($clock) [concat [$inst getLocation] $inst]
+    set by_name([$inst getName]) $inst
+  }
+
+  set chains {}
+  foreach clock {clk ring_clk} count [list $core_chains 1] {
+    set order [serpentine $flops($clock) $strip]
+    set paired {}
+    array unset second
+    foreach inst $order {
+      if {[regsub {stage1(\$|\[)} [$inst getName] {stage2\1} partner] && [info exists by_name($partner)]} {
+        set second($by_name($partner)) 1
+      }
+    }
+    foreach inst $order {
+      if {[info exists second($inst)]} continue
+      lappend paired $inst
+      if {[regsub {stage1(\$|\[)} [$inst getName] {stage2\1} partner] && [info exists by_name($partner)]} {
+        lappend paired $by_name($partner)
+      }
+    }
+
+    set total [llength $paired]
+    set start 0
+    for {set chain 0} {$chain < $count} {incr chain} {
+      set end [expr {($chain + 1) * $total / $count}]
+      while {$end < $total && [regexp {stage1(\$|\[)} [[lindex $paired [expr {$end - 1}]] getName]]} { incr end }
+      set members [lrange $paired $start [expr {$end - 1}]]
+      # A long chain is stitched all the same, so that placement goes on; the floorplan check
+      # fails on it.
+      if {[llength $members] > $max_length} {
+        utl::warn FLW 934 "A chain of $clock has [llength $members] flops, over $max_length."
+      }
+      lappend chains [list $clock $members]
+      set start $end
+    }
+  }
+
+  set file [open $chain_file w]
+  set index 0
+  foreach chain $chains {
+    lassign $chain clock members
+    set source [port_net $block "scan_in\[$index\]"]
+    set inverted 0
+    puts $file "chain $index $clock [llength $members]"
+    foreach inst $members {
+      [$inst findITerm SI] connect $source
+      puts $file "[$inst getName] [expr {$inverted ? "inverted" : "true"}]"
+      set source [[$inst findITerm QN] getNet]
+      if {$source eq "NULL"} {
+        set source [odb::dbNet_create $block "[$inst getName]_scan"]
+        [$inst findITerm QN] connect $source
+      }
+      set inverted [expr {!$inverted}]
+    }
+
+    # The kit's scan flops have only QN, so a chain inverts at every stage. A chain of odd
+    # length ends in an inverter, so that every chain passes data unchanged from scan_in to
+    # scan_out, and the chain file gives the polarity of each flop.
+    set out [$block findBTerm "scan_out\[$index\]"]
+    set old [$out getNet]
+    if {$old ne "NULL"} {
+      $out disconnect
+      remove_dangling $old
+    }
+    if {$inverted} {
+      lassign [[lindex $members end] getLocation] x y
+      set inverter [new_cell $block INVx2_ASAP7_75t_R "scan_out_inverter_$index" $x $y]
+      [$inverter findITerm A] connect $source
+      set source [odb::dbNet_create $block "scan_out_inverted_$index"]
+      [$inverter findITerm Y] connect $source
+    }
+    $out connect $source
+    utl::info FLW 935 "Chain $index on $clock: [llength $members] flops[expr {$inverted ? ", inverter before scan_out" : ""}]."
+    incr index
+  }
+  close $file
+}
+
+# SCAN ENABLE TREE
+# scan_en reaches every flop and clock gate, so it gets a two-level buffer tree in place of one
+# net: leaves by location, branches over the leaves, and a root behind the port's own buffer.
+proc build_scan_enable_tree {leaf_fanout branch_fanout strip_height} {
+  set block [ord::get_db_block]
+  set strip [expr {int($strip_height * [$block getDbUnitsPerMicron])}]
+  set port [$block findBTerm scan_en]
+  set net [$port getNet]
+  while {[llength [$net getITerms]] == 1} {
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} break
+    set net [[$buffer findITerm Y] getNet]
+  }
+  set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  set root_x [$box xMin]
+  set root_y [$box yMin]
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} { lassign [[$pin getInst] getLocation] root_x root_y }
+  }
+
+  # Buffers and inverter pairs that placement's repair put on the net are taken out first.
+  set loads {}
+  set pending [list $net 0]
+  set old_cells {}
+  while {[llength $pending]} {
+    set pending [lassign $pending current inverted]
+    foreach pin [$current getITerms] {
+      if {[$pin isOutputSignal]} continue
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        lappend pending [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master]}]
+        lappend old_cells $inst
+      } elseif {$inverted} {
+        utl::error FLW 937 "[$inst getName]/[[$pin getMTerm] getName] reads scan_en inverted."
+      } else {
+        lappend loads [concat [$inst getLocation] $pin]
+      }
+    }
+  }
+  foreach inst $old_cells {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  set loads [serpentine $loads $strip]
+
+  foreach {kind fanout master} [list leaf $leaf_fanout BUFx4_ASAP7_75t_R branch $branch_fanout BUFx8_ASAP7_75t_R] {
+    set drivers {}
+    for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
+      set group [lrange $loads $first [expr {$first + $fanout - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach pin $group {
+        lassign [[$pin getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set name "scan_en_${kind}_[llength $drivers]"
+      set buffer [new_cell $block $master $name [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+      set output [odb::dbNet_create $block ${name}_out]
+      [$buffer findITerm Y] connect $output
+      foreach pin $group {
+        $pin disconnect
+        $pin connect $output
+      }
+      lappend drivers [$buffer findITerm A]
+    }
+    set loads [serpentine [lmap pin $drivers { concat [[$pin getInst] getLocation] $pin }] $strip]
+  }
+
+  set root [new_cell $block BUFx12f_ASAP7_75t_R scan_en_root $root_x $root_y]
+  [$root findITerm A] connect $net
+  set trunk [odb::dbNet_create $block scan_en_trunk]
+  [$root findITerm Y] connect $trunk
+  foreach pin $loads {
+    $pin disconnect
+    $pin connect $trunk
+  }
+  utl::info FLW 936 "scan_en tree: [llength $loads] branches over leaves of $leaf_fanout loads."
+}

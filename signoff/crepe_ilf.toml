@@ -1,0 +1,96 @@
+include = "signoff/crepe_ilf.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/crepe_ilf.v"
+def = "build/flow/crepe_ilf_final.def"
+gds = "build/flow/crepe_ilf.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["clk", "ring_clk", "rst_n", "ring_rst_n", "scan_en"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["rec_*", "side_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = ["flt_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["shift"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/fakeram7_256x256_model.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan and the chains are stitched after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.ring_req", "u_ring.ring_hold", "u_ring.ring_confirm"]
+reason = "request toggle and reset handshake flags of the ring half, each through a two-flop synchronizer of its own into the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.core_ack", "u_ring.core_hold", "u_ring.core_confirm", "u_ring.core_reset_q"]
+reason = "acknowledge toggle and reset handshake flags of the core half, each through a two-flop synchronizer of its own into the ring domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.frame_write", "u_ring.frame_addr", "u_ring.frame_data"]
+reason = "the ring half holds its frame registers from the request toggle to the acknowledge, and the core reads them only while the synchronized request differs from its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.core_read_data"]
+reason = "the core loads its read data before it toggles the acknowledge and holds it until the next request, and the ring reads it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asserted at any time and released through the core domain's two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "ring reset, asserted at any time and released through the ring domain's two-flop synchronizer"
+
+[power]
+workload = "test=workload"
