@@ -46,6 +46,9 @@ module ilf_alf
 );
 
   localparam int POSITIONS = 72 / LANES;
+  // The position one-hot is kept once per column read of the window, so no bit drives more than
+  // forty data gates in cycle 3
+  localparam int POSITION_COPIES = 3 * LANES + 8;
   localparam int GROUPS = 68 / LANES;
   localparam int GROUP_BITS = $clog2(GROUPS);
   localparam int PACK_ROOM = ((9 + 2) * LANES + 3) / 4;   // beats, rounded up
@@ -524,13 +527,7 @@ module ilf_alf
   logic                   valid_c3;
   logic                   filter_c3;
   logic [1:0]             set_c3;
-  logic [POSITIONS-1:0]   position_c3;
-  logic [1:0]             reach_up_c3;
-  logic [1:0]             reach_down_c3;
-  logic [LANES-1:0][1:0]  reach_left_c3;
-  logic [LANES-1:0][1:0]  reach_right_c3;
-  logic [LANES-1:0]       unit_left_edge_c3;
-  logic [LANES-1:0]       unit_right_edge_c3;
+  logic [POSITION_COPIES-1:0][POSITIONS-1:0] position_c3;
   beat_tag_t              tag_c3;
   logic                   picture_end_c3;
   logic                   valid_c4, valid_c5, valid_c6, valid_c7;
@@ -590,14 +587,9 @@ module ilf_alf
 
   always_ff @(posedge pipe_clk) begin
     if (issue) begin
-      position_c3 <= (issue_index == '0) ? first_position : position_c3 << 1;
+      for (int c = 0; c < POSITION_COPIES; c++)
+        position_c3[c] <= (issue_index == '0) ? first_position : position_c3[c] << 1;
       set_c3 <= (issue_row.plane == 2'd0) ? {1'b0, issue_left} : {1'b1, issue_row.plane == 2'd2};
-      reach_up_c3 <= issue_row.reach_up;
-      reach_down_c3 <= issue_row.reach_down;
-      reach_left_c3 <= reach_left;
-      reach_right_c3 <= reach_right;
-      unit_left_edge_c3 <= unit_left_edge;
-      unit_right_edge_c3 <= unit_right_edge;
       tag_c3.plane <= issue_row.plane;
       tag_c3.x <= issue_row.x_first + 12'(8'(LANES) * 8'(issue_index));
       tag_c3.y <= issue_row.y;
@@ -716,12 +708,13 @@ module ilf_alf
     .next_context_first_col (step_write_first_col),
     .next_context           (next_context),
     .position               (position_c3),
-    .reach_up               (reach_up_c3),
-    .reach_down             (reach_down_c3),
-    .reach_left             (reach_left_c3),
-    .reach_right            (reach_right_c3),
-    .unit_left_edge         (unit_left_edge_c3),
-    .unit_right_edge        (unit_right_edge_c3),
+    .reach_load             (issue),
+    .reach_up               (issue_row.reach_up),
+    .reach_down             (issue_row.reach_down),
+    .reach_left             (reach_left),
+    .reach_right            (reach_right),
+    .unit_left_edge         (unit_left_edge),
+    .unit_right_edge        (unit_right_edge),
     .pair_first             (pair_first),
     .pair_second            (pair_second),
     .centre                 (centre)

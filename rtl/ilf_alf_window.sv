@@ -26,7 +26,8 @@ module ilf_alf_window #(
   input  logic                       next_context_first_col,
   output logic [6:0][9:0]            next_context,
 
-  input  logic [POSITIONS-1:0]       position,           // cycle 3, one-hot
+  input  logic [3*LANES+7:0][POSITIONS-1:0] position,   // cycle 3, one-hot, a copy per column read
+  input  logic                       reach_load,         // cycle 2, takes the reaches below
   input  logic [1:0]                 reach_up,
   input  logic [1:0]                 reach_down,
   input  logic [LANES-1:0][1:0]      reach_left,
@@ -148,7 +149,7 @@ module ilf_alf_window #(
 
     for (genvar p = 0; p < POSITIONS; p++) begin : at
       if (LANES * p + i < SLOTS) begin : in_row
-        assign choice[p] = row[3][LANES*p+i] & {10{position[p]}};
+        assign choice[p] = row[3][LANES*p+i] & {10{position[i][p]}};
       end else begin : past_row
         assign choice[p] = '0;
       end
@@ -166,8 +167,8 @@ module ilf_alf_window #(
 
     for (genvar p = 0; p < POSITIONS; p++) begin : at
       if (LANES * p + 2 + i < SLOTS) begin : in_row
-        assign choice_above[p] = row[2][LANES*p+2+i] & {10{position[p]}};
-        assign choice_below[p] = row[4][LANES*p+2+i] & {10{position[p]}};
+        assign choice_above[p] = row[2][LANES*p+2+i] & {10{position[LANES+6+i][p]}};
+        assign choice_below[p] = row[4][LANES*p+2+i] & {10{position[LANES+6+i][p]}};
       end else begin : past_row
         assign choice_above[p] = '0;
         assign choice_below[p] = '0;
@@ -191,7 +192,7 @@ module ilf_alf_window #(
       logic [POSITIONS-1:0][9:0] choice;
 
       for (genvar p = 0; p < POSITIONS; p++) begin : at
-        assign choice[p] = row[Q][LANES*p+3+i] & {10{position[p]}};
+        assign choice[p] = row[Q][LANES*p+3+i] & {10{position[2*LANES+8+i][p]}};
       end
 
       always_comb begin
@@ -205,117 +206,118 @@ module ilf_alf_window #(
   // Rows are clamped into the ALF unit and columns into the picture. On the first and last row of
   // a unit the diagonal taps that would leave the unit vertically also keep to the unit's own
   // columns, which matters only next to column X0.
+  // The padding is decoded in cycle 2 into one-hot selects of up to four candidates per tap, so in
+  // cycle 3 each tap is one AND-OR level behind the column reads.
+  function automatic logic [9:0] pick(input logic [3:0] select, input logic [3:0][9:0] candidate);
+    logic [9:0] result;
+    result = '0;
+    for (int n = 0; n < 4; n++) result = result | (candidate[n] & {10{select[n]}});
+    return result;
+  endfunction
+
+  function automatic logic [3:0] one_hot(input logic [1:0] value);
+    return 4'(1) << value;
+  endfunction
+
+  logic [LANES-1:0][7:0][3:0] first_select;
+  logic [LANES-1:0][7:0][3:0] second_select;
+  logic [LANES-1:0][7:0][3:0] first_select_c3;
+  logic [LANES-1:0][7:0][3:0] second_select_c3;
+
+  // CYCLE 2 DECODE
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      logic [1:0] left;
+      logic [1:0] right;
+      logic       up_any;
+      logic       down_any;
+      logic       left_inside;
+      logic       right_inside;
+      logic       upper_left;
+      logic       upper_right;
+      logic       lower_left;
+      logic       lower_right;
+
+      left = reach_left[l];
+      right = reach_right[l];
+      up_any = reach_up != 2'd0;
+      down_any = reach_down != 2'd0;
+      left_inside = (left != 2'd0) && !unit_left_edge[l];
+      right_inside = (right != 2'd0) && !unit_right_edge[l];
+      upper_left = up_any ? (left != 2'd0) : left_inside;
+      upper_right = up_any ? (right != 2'd0) : right_inside;
+      lower_left = down_any ? (left != 2'd0) : left_inside;
+      lower_right = down_any ? (right != 2'd0) : right_inside;
+
+      // c0 and c1: three and two rows away
+      first_select[l][0] = one_hot(reach_up);
+      second_select[l][0] = one_hot(reach_down);
+      first_select[l][1] = one_hot(reach_up == 2'd3 ? 2'd2 : reach_up);
+      second_select[l][1] = one_hot(reach_down == 2'd3 ? 2'd2 : reach_down);
+
+      // c2 and c4: the diagonals
+      first_select[l][2] = one_hot({up_any, upper_left});
+      second_select[l][2] = one_hot({down_any, lower_right});
+      first_select[l][4] = one_hot({up_any, upper_right});
+      second_select[l][4] = one_hot({down_any, lower_left});
+
+      // c3: one row away
+      first_select[l][3] = one_hot({1'b0, up_any});
+      second_select[l][3] = one_hot({1'b0, down_any});
+
+      // c5 to c7: the centre row, three to one columns away
+      first_select[l][5] = one_hot(left);
+      second_select[l][5] = one_hot(right);
+      first_select[l][6] = one_hot(left == 2'd3 ? 2'd2 : left);
+      second_select[l][6] = one_hot(right == 2'd3 ? 2'd2 : right);
+      first_select[l][7] = one_hot({1'b0, left != 2'd0});
+      second_select[l][7] = one_hot({1'b0, right != 2'd0});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reach_load) begin
+      first_select_c3 <= first_select;
+      second_select_c3 <= second_select;
+    end
+  end
+
+  // CYCLE 3 TAPS
+  // Candidates are listed from select bit 3 down to bit 0.
   for (genvar l = 0; l < LANES; l++) begin : lane
-    logic [1:0] up;
-    logic [1:0] down;
-    logic [1:0] left;
-    logic [1:0] right;
-    logic       left_inside;
-    logic       right_inside;
-    logic       upper_left;
-    logic       upper_right;
-    logic       lower_left;
-    logic       lower_right;
-
-    assign up = reach_up;
-    assign down = reach_down;
-    assign left = reach_left[l];
-    assign right = reach_right[l];
-    assign left_inside = (left != 2'd0) && !unit_left_edge[l];
-    assign right_inside = (right != 2'd0) && !unit_right_edge[l];
-    assign upper_left = (up != 2'd0) ? (left != 2'd0) : left_inside;
-    assign upper_right = (up != 2'd0) ? (right != 2'd0) : right_inside;
-    assign lower_left = (down != 2'd0) ? (left != 2'd0) : left_inside;
-    assign lower_right = (down != 2'd0) ? (right != 2'd0) : right_inside;
-
-    // c0 and c1: three and two rows away
     always_comb begin
-      case (up)
-        2'd0:    pair_first[l][0] = centre_row[l+3];
-        2'd1:    pair_first[l][0] = row_above[l+1];
-        2'd2:    pair_first[l][0] = outer[1][l];
-        default: pair_first[l][0] = outer[0][l];
-      endcase
-      case (down)
-        2'd0:    pair_second[l][0] = centre_row[l+3];
-        2'd1:    pair_second[l][0] = row_below[l+1];
-        2'd2:    pair_second[l][0] = outer[2][l];
-        default: pair_second[l][0] = outer[3][l];
-      endcase
-      case (up)
-        2'd0:    pair_first[l][1] = centre_row[l+3];
-        2'd1:    pair_first[l][1] = row_above[l+1];
-        default: pair_first[l][1] = outer[1][l];
-      endcase
-      case (down)
-        2'd0:    pair_second[l][1] = centre_row[l+3];
-        2'd1:    pair_second[l][1] = row_below[l+1];
-        default: pair_second[l][1] = outer[2][l];
-      endcase
-    end
+      pair_first[l][0] = pick(first_select_c3[l][0],
+                              {outer[0][l], outer[1][l], row_above[l+1], centre_row[l+3]});
+      pair_second[l][0] = pick(second_select_c3[l][0],
+                               {outer[3][l], outer[2][l], row_below[l+1], centre_row[l+3]});
+      pair_first[l][1] = pick(first_select_c3[l][1],
+                              {10'd0, outer[1][l], row_above[l+1], centre_row[l+3]});
+      pair_second[l][1] = pick(second_select_c3[l][1],
+                               {10'd0, outer[2][l], row_below[l+1], centre_row[l+3]});
 
-    // c2: upper left and lower right
-    always_comb begin
-      case ({up != 2'd0, upper_left})
-        2'b11:   pair_first[l][2] = row_above[l];
-        2'b10:   pair_first[l][2] = row_above[l+1];
-        2'b01:   pair_first[l][2] = centre_row[l+2];
-        default: pair_first[l][2] = centre_row[l+3];
-      endcase
-      case ({down != 2'd0, lower_right})
-        2'b11:   pair_second[l][2] = row_below[l+2];
-        2'b10:   pair_second[l][2] = row_below[l+1];
-        2'b01:   pair_second[l][2] = centre_row[l+4];
-        default: pair_second[l][2] = centre_row[l+3];
-      endcase
-    end
+      pair_first[l][2] = pick(first_select_c3[l][2],
+                              {row_above[l], row_above[l+1], centre_row[l+2], centre_row[l+3]});
+      pair_second[l][2] = pick(second_select_c3[l][2],
+                               {row_below[l+2], row_below[l+1], centre_row[l+4], centre_row[l+3]});
 
-    // c3: one row away
-    assign pair_first[l][3] = (up != 2'd0) ? row_above[l+1] : centre_row[l+3];
-    assign pair_second[l][3] = (down != 2'd0) ? row_below[l+1] : centre_row[l+3];
+      pair_first[l][3] = pick(first_select_c3[l][3], {20'd0, row_above[l+1], centre_row[l+3]});
+      pair_second[l][3] = pick(second_select_c3[l][3], {20'd0, row_below[l+1], centre_row[l+3]});
 
-    // c4: upper right and lower left
-    always_comb begin
-      case ({up != 2'd0, upper_right})
-        2'b11:   pair_first[l][4] = row_above[l+2];
-        2'b10:   pair_first[l][4] = row_above[l+1];
-        2'b01:   pair_first[l][4] = centre_row[l+4];
-        default: pair_first[l][4] = centre_row[l+3];
-      endcase
-      case ({down != 2'd0, lower_left})
-        2'b11:   pair_second[l][4] = row_below[l];
-        2'b10:   pair_second[l][4] = row_below[l+1];
-        2'b01:   pair_second[l][4] = centre_row[l+2];
-        default: pair_second[l][4] = centre_row[l+3];
-      endcase
-    end
+      pair_first[l][4] = pick(first_select_c3[l][4],
+                              {row_above[l+2], row_above[l+1], centre_row[l+4], centre_row[l+3]});
+      pair_second[l][4] = pick(second_select_c3[l][4],
+                               {row_below[l], row_below[l+1], centre_row[l+2], centre_row[l+3]});
 
-    // c5 to c7: the centre row, three to one columns away
-    always_comb begin
-      case (left)
-        2'd0:    pair_first[l][5] = centre_row[l+3];
-        2'd1:    pair_first[l][5] = centre_row[l+2];
-        2'd2:    pair_first[l][5] = centre_row[l+1];
-        default: pair_first[l][5] = centre_row[l];
-      endcase
-      case (right)
-        2'd0:    pair_second[l][5] = centre_row[l+3];
-        2'd1:    pair_second[l][5] = centre_row[l+4];
-        2'd2:    pair_second[l][5] = centre_row[l+5];
-        default: pair_second[l][5] = centre_row[l+6];
-      endcase
-      case (left)
-        2'd0:    pair_first[l][6] = centre_row[l+3];
-        2'd1:    pair_first[l][6] = centre_row[l+2];
-        default: pair_first[l][6] = centre_row[l+1];
-      endcase
-      case (right)
-        2'd0:    pair_second[l][6] = centre_row[l+3];
-        2'd1:    pair_second[l][6] = centre_row[l+4];
-        default: pair_second[l][6] = centre_row[l+5];
-      endcase
-      pair_first[l][7] = (left != 2'd0) ? centre_row[l+2] : centre_row[l+3];
-      pair_second[l][7] = (right != 2'd0) ? centre_row[l+4] : centre_row[l+3];
+      pair_first[l][5] = pick(first_select_c3[l][5],
+                              {centre_row[l], centre_row[l+1], centre_row[l+2], centre_row[l+3]});
+      pair_second[l][5] = pick(second_select_c3[l][5],
+                               {centre_row[l+6], centre_row[l+5], centre_row[l+4], centre_row[l+3]});
+      pair_first[l][6] = pick(first_select_c3[l][6],
+                              {10'd0, centre_row[l+1], centre_row[l+2], centre_row[l+3]});
+      pair_second[l][6] = pick(second_select_c3[l][6],
+                               {10'd0, centre_row[l+5], centre_row[l+4], centre_row[l+3]});
+      pair_first[l][7] = pick(first_select_c3[l][7], {20'd0, centre_row[l+2], centre_row[l+3]});
+      pair_second[l][7] = pick(second_select_c3[l][7], {20'd0, centre_row[l+4], centre_row[l+3]});
     end
 
     assign centre[l] = centre_row[l+3];

@@ -354,8 +354,8 @@ module ilf_sao
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic [1:0]          wr_stream_start;
-  logic [5:0]          wr_stream_beats;
-  logic [6:0]          wr_rows;
+  logic [5:0]          wr_end_beat;       // beats of a stream row less one
+  logic [6:0]          wr_end_row;        // rows of the plane less one
   logic                wr_surplus;
   logic [6:0]          wr_row_index;
   logic [ROW_BITS-1:0] wr_row;
@@ -375,6 +375,10 @@ module ilf_sao
   logic                wr_last_row;
   logic [ROW_BITS-1:0] wr_row_after;
   logic [1:0]          wr_slot_after;
+  logic [ROW_BITS-1:0] wr_skip_row;
+  logic [ROW_BITS-1:0] wr_skip_row_after;
+  logic [1:0]          wr_skip_slot;
+  logic [1:0]          wr_skip_slot_after;
 
   assign wr_next = geometry(set_pass, wr_start_plane, set_luma_bank, set_luma_base,
                             set_chroma_bank, set_chroma_base);
@@ -397,9 +401,9 @@ module ilf_sao
       stream_mask[p] = 7'(p) - wr_base < 7'(LANES);
   end
 
-  assign wr_last_beat = wr_beat == wr_stream_beats - 6'd1;
+  assign wr_last_beat = wr_beat == wr_end_beat;
   assign wr_high = wr_base + 7'(LANES - 1);
-  assign wr_last_row = wr_row_index == wr_rows - 7'd1;
+  assign wr_last_row = wr_row_index == wr_end_row;
 
   // A line-buffer word and a stream beat never write one position in the same cycle
   assign wr_overlap = return_valid && (stream_mask & return_mask) != '0;
@@ -414,6 +418,12 @@ module ilf_sao
   assign wr_row_after = wr_row_done ? wr_row + ROW_BITS'(1) : wr_row;
   assign wr_slot_after = !wr_row_done ? wr_slot : wr_slot == 2'd2 ? 2'd0 : wr_slot + 2'd1;
 
+  // Start of the next plane past its stored rows, for both outcomes of the current row
+  assign wr_skip_row = wr_row + ROW_BITS'(wr_next.stored_rows);
+  assign wr_skip_row_after = wr_row + ROW_BITS'(wr_next.stored_rows) + ROW_BITS'(1);
+  assign wr_skip_slot = 2'((3'(wr_slot) + 3'(wr_next.stored_rows)) % 3'd3);
+  assign wr_skip_slot_after = 2'((3'(wr_slot == 2'd2 ? 2'd0 : wr_slot + 2'd1) + 3'(wr_next.stored_rows)) % 3'd3);
+
   // The next pass may show only as its first beat
   assign repeat_pass = wr_released && !wr_started && head_valid && head.tag.first_of_pass;
 
@@ -426,8 +436,8 @@ module ilf_sao
       wr_base <= '0;
       wr_in_surplus <= 1'b0;
       wr_stream_start <= '0;
-      wr_stream_beats <= '0;
-      wr_rows <= '0;
+      wr_end_beat <= '1;
+      wr_end_row <= '1;
       wr_surplus <= 1'b0;
       wr_front_row <= '0;
       wr_front_high <= '0;
@@ -455,12 +465,12 @@ module ilf_sao
       // The stored rows at the top of a plane are skipped in the stream
       if (wr_start) begin
         wr_stream_start <= wr_next.stream_start;
-        wr_stream_beats <= wr_next.stream_beats;
-        wr_rows <= wr_next.rows;
+        wr_end_beat <= wr_next.stream_beats - 6'd1;
+        wr_end_row <= wr_next.rows - 7'd1;
         wr_surplus <= wr_next.surplus;
         wr_row_index <= 7'(wr_next.stored_rows);
-        wr_row <= wr_row_after + ROW_BITS'(wr_next.stored_rows);
-        wr_slot <= 2'((3'(wr_slot_after) + 3'(wr_next.stored_rows)) % 3'd3);
+        wr_row <= wr_row_done ? wr_skip_row_after : wr_skip_row;
+        wr_slot <= wr_row_done ? wr_skip_slot_after : wr_skip_slot;
         wr_beat <= '0;
         wr_base <= 7'(wr_next.stream_start);
         wr_in_surplus <= 1'b0;
@@ -494,7 +504,7 @@ module ilf_sao
   logic [3:0]          ld_context_bank;
   logic [7:0]          ld_context_base;
   logic [1:0]          ld_stored;
-  logic [6:0]          ld_rows;
+  logic [6:0]          ld_end_row;        // rows of the plane less one
   logic [3:0]          ld_store_bank;
   logic [2:0][7:0]     ld_store_base;
   logic [1:0]          ld_last_word;
@@ -525,6 +535,10 @@ module ilf_sao
   logic                ld_row_done;
   logic [ROW_BITS-1:0] ld_next_base;
   logic [1:0]          ld_next_base_slot;
+  logic [ROW_BITS-1:0] ld_skip_row;
+  logic [ROW_BITS-1:0] ld_skip_row_after;
+  logic [1:0]          ld_skip_slot;
+  logic [1:0]          ld_skip_slot_after;
 
   // Request register
   logic                ldq_valid;
@@ -593,10 +607,16 @@ module ilf_sao
                     slot_free(ld_item_row, ld_high, rd_row, rd_low, rd_last, rd_flush, cw_row);
   assign ld_skip = ld_started && !ld_item;
   assign ld_row_done = ld_stream_phase && (ld_issue || ld_skip);
-  assign ld_finish = ld_row_done && ld_row_index == ld_rows - 7'd1;
+  assign ld_finish = ld_row_done && ld_row_index == ld_end_row;
 
   assign ld_next_base = ld_row + ROW_BITS'(1);
   assign ld_next_base_slot = ld_slot == 2'd2 ? 2'd0 : ld_slot + 2'd1;
+
+  // First stream row of the next plane, with and without the finish of this one
+  assign ld_skip_row = ld_row + ROW_BITS'(ld_next.stored_rows);
+  assign ld_skip_row_after = ld_row + ROW_BITS'(ld_next.stored_rows) + ROW_BITS'(1);
+  assign ld_skip_slot = 2'((3'(ld_slot) + 3'(ld_next.stored_rows)) % 3'd3);
+  assign ld_skip_slot_after = 2'((3'(ld_next_base_slot) + 3'(ld_next.stored_rows)) % 3'd3);
 
   // SEQUENCE
   always_ff @(posedge clk) begin
@@ -614,7 +634,7 @@ module ilf_sao
       ld_context_bank <= '0;
       ld_context_base <= '0;
       ld_stored <= '0;
-      ld_rows <= '0;
+      ld_end_row <= '1;
       ld_store_bank <= '0;
       ld_store_base <= '0;
       ld_last_word <= '0;
@@ -665,7 +685,7 @@ module ilf_sao
         ld_context_bank <= ld_next.context_bank;
         ld_context_base <= ld_next.context_base;
         ld_stored <= ld_next.stored_rows;
-        ld_rows <= ld_next.rows;
+        ld_end_row <= ld_next.rows - 7'd1;
         ld_store_bank <= ld_next.store_bank;
         ld_store_base <= ld_next.store_base;
         ld_last_word <= ld_next.last_word;
@@ -673,8 +693,8 @@ module ilf_sao
         ld_word <= ld_next.first_word;
         ld_base <= ld_finish ? ld_next_base : ld_row;
         ld_base_slot <= ld_finish ? ld_next_base_slot : ld_slot;
-        ld_row <= (ld_finish ? ld_next_base : ld_row) + ROW_BITS'(ld_next.stored_rows);
-        ld_slot <= 2'((3'(ld_finish ? ld_next_base_slot : ld_slot) + 3'(ld_next.stored_rows)) % 3'd3);
+        ld_row <= ld_finish ? ld_skip_row_after : ld_skip_row;
+        ld_slot <= ld_finish ? ld_skip_slot_after : ld_skip_slot;
         ld_item_row <= ld_finish ? ld_next_base : ld_row;
         ld_item_slot <= ld_finish ? ld_next_base_slot : ld_slot;
         if (ld_next.stored_rows == 2'd0) begin
@@ -829,7 +849,7 @@ module ilf_sao
   logic [3:0]          cw_context_bank;
   logic [7:0]          cw_context_base;
   logic [1:0]          cw_stored;
-  logic [6:0]          cw_rows;
+  logic [6:0]          cw_end_row;        // rows of the plane less one
   logic                cw_first_col;
   logic [6:0]          cw_source;
   logic [6:0]          cw_row_index;
@@ -878,7 +898,7 @@ module ilf_sao
 
   // Rows are passed only once complete, also in the last column, so the row stays near the others
   assign cw_row_done = cw_issue || (cw_started && !cw_write && cw_complete);
-  assign cw_finish = cw_row_done && cw_row_index == cw_rows - 7'd1;
+  assign cw_finish = cw_row_done && cw_row_index == cw_end_row;
 
   // The next pass takes the last two luma or three chroma deblocked columns
   assign cw_source = cw_plane == 2'd0 ? (cw_first_col ? 7'd60 : 7'd64) :
@@ -903,7 +923,7 @@ module ilf_sao
       cw_context_bank <= '0;
       cw_context_base <= '0;
       cw_stored <= '0;
-      cw_rows <= '0;
+      cw_end_row <= '1;
       cw_first_col <= 1'b0;
     end else begin
       if (cw_row_done) begin
@@ -917,7 +937,7 @@ module ilf_sao
         cw_context_bank <= cw_next.context_bank;
         cw_context_base <= cw_next.context_base;
         cw_stored <= cw_next.stored_rows;
-        cw_rows <= cw_next.rows;
+        cw_end_row <= cw_next.rows - 7'd1;
         cw_first_col <= cw_next.first_col;
         cw_row_index <= '0;
       end
@@ -1028,6 +1048,7 @@ module ilf_sao
   logic [ROW_BITS-1:0]  rd_base;
   logic [1:0]           rd_base_slot;
   logic [5:0]           rd_beat;
+  logic [5:0]           rd_end_beat;      // output beats of a row less one
   logic [ROW_BEATS-1:0] rd_onehot;
   logic [11:0]          rd_x;
   logic [11:0]          rd_y;
@@ -1044,7 +1065,8 @@ module ilf_sao
   logic                advance;
   logic [ROW_BITS-1:0] rd_base_next;
   logic [1:0]          rd_base_slot_next;
-  logic [ROW_BITS-1:0] rd_start_base;
+  logic [ROW_BITS-1:0] rd_start_last_stored;
+  logic [ROW_BITS-1:0] rd_start_row;
   logic [1:0]          rd_start_slot;
   logic [6:0]          rd_next_index;
 
@@ -1084,15 +1106,21 @@ module ilf_sao
 
   assign rd_ready = (!rd_up || role_ready[0]) && role_ready[1] && (!rd_down || role_ready[2]);
   assign rd_issue = rd_started && rd_ready && advance && (!rd_first_beat || row_room);
-  assign rd_row_end = rd_beat == rd_geo.out_beats - 6'd1;
+  assign rd_row_end = rd_beat == rd_end_beat;
   assign rd_finish = rd_issue && rd_row_end && rd_last;
   assign rd_row_step = rd_issue && rd_row_end && !rd_last;
 
   // The next plane starts right after the last window row of this one
   assign rd_base_next = rd_row + (rd_flush ? ROW_BITS'(1) : ROW_BITS'(2));
   assign rd_base_slot_next = 2'((3'(rd_slot) + (rd_flush ? 3'd1 : 3'd2)) % 3'd3);
-  assign rd_start_base = rd_finish ? rd_base_next : rd_base;
-  assign rd_start_slot = rd_finish ? rd_base_slot_next : rd_base_slot;
+
+  // The rows of the next plane are summed from both bases, and the finish only picks one
+  assign rd_start_last_stored = rd_finish ? rd_base_next + ROW_BITS'(rd_next.stored_rows) - ROW_BITS'(1) :
+                                            rd_base + ROW_BITS'(rd_next.stored_rows) - ROW_BITS'(1);
+  assign rd_start_row = rd_finish ? rd_base_next + ROW_BITS'(rd_next.out_first_row) :
+                                    rd_base + ROW_BITS'(rd_next.out_first_row);
+  assign rd_start_slot = rd_finish ? 2'((3'(rd_base_slot_next) + 3'(rd_next.out_first_row)) % 3'd3) :
+                                     2'((3'(rd_base_slot) + 3'(rd_next.out_first_row)) % 3'd3);
   assign rd_next_index = rd_row_index + 7'd1;
 
   always_ff @(posedge clk) begin
@@ -1104,6 +1132,7 @@ module ilf_sao
       rd_row_index <= '0;
       rd_last_stored <= '0;
       rd_beat <= '0;
+      rd_end_beat <= '1;
       rd_onehot <= ROW_BEATS'(1);
       rd_low <= '0;
       rd_need <= 7'(LANES + 1);
@@ -1148,13 +1177,14 @@ module ilf_sao
 
       if (rd_start) begin
         rd_geo <= rd_next;
+        rd_end_beat <= rd_next.out_beats - 6'd1;
         rd_par <= rd_start_plane == 2'd0 ? set_sao[0] : rd_start_plane == 2'd1 ? set_sao[1] : set_sao[2];
         rd_bit_depth_10 <= set_pass.pic.bit_depth_10;
-        rd_base <= rd_start_base;
-        rd_base_slot <= rd_start_slot;
-        rd_last_stored <= rd_start_base + ROW_BITS'(rd_next.stored_rows) - ROW_BITS'(1);
-        rd_row <= rd_start_base + ROW_BITS'(rd_next.out_first_row);
-        rd_slot <= 2'((3'(rd_start_slot) + 3'(rd_next.out_first_row)) % 3'd3);
+        rd_base <= rd_finish ? rd_base_next : rd_base;
+        rd_base_slot <= rd_finish ? rd_base_slot_next : rd_base_slot;
+        rd_last_stored <= rd_start_last_stored;
+        rd_row <= rd_start_row;
+        rd_slot <= rd_start_slot;
         rd_row_index <= 7'(rd_next.out_first_row);
         rd_beat <= '0;
         rd_onehot <= ROW_BEATS'(1);

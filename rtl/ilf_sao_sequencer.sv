@@ -7,7 +7,7 @@ module ilf_sao_sequencer #(
 
   input  logic       set_loaded,
   input  logic       set_id,
-  input  logic       finish,            // the agent ends its plane this cycle
+  input  logic       finish,            // the agent ends its plane this cycle, only while started
 
   output logic       started,           // a plane is in progress
   output logic [1:0] plane,
@@ -20,12 +20,18 @@ module ilf_sao_sequencer #(
   logic       target_id;
   logic [1:0] target_plane;
   logic       idle;
+  logic [1:0] plane_after;
 
   assign idle = !started || (CHAINED && finish);
-  assign target_plane = !finish ? plane : plane == 2'd2 ? 2'd0 : plane + 2'd1;
+  assign plane_after = plane == 2'd2 ? 2'd0 : plane + 2'd1;
+  assign target_plane = finish ? plane_after : plane;
   assign target_id = finish && plane == 2'd2 ? !id : id;
   assign start = idle && set_loaded && set_id == target_id;
-  assign start_plane = target_plane;
+
+  // A plane can start only from idle or with the finish of a started one, so the plane to start
+  // follows from the registers alone. The agents decode their geometry from it, which keeps that
+  // logic off the path from finish.
+  assign start_plane = started ? plane_after : plane;
 
   always_ff @(posedge clk) begin
     if (!rst_n_local) begin
@@ -41,5 +47,8 @@ module ilf_sao_sequencer #(
 
   // The set is free once the agent has latched its last plane
   assign released = id != set_id || (plane == 2'd2 && started);
+
+  a_finish_started : assert property (@(posedge clk) disable iff (rst_n_local !== 1'b1)
+    finish |-> started);
 
 endmodule
