@@ -1,0 +1,173 @@
+Crepe-ILF testbench
+===================
+
+``crepe_ilf_tb`` (``tb/crepe_ilf_tb.sv``) is the self-checking top-level testbench of ``crepe_ilf``. It
+instantiates the block once, as ``dut``, with its default parameters. It plays the reference model's
+vector cases from ``tests/cases/`` into the block and compares every filtered sample with the model,
+and it acts as the register-ring master. We wrote it from the specification and the interface
+document, without the RTL, and it sees the block only at its ports. It uses no DPI, writes no files
+and runs in Verilator and in the four-state simulator. A run is chosen with ``+test=NAME`` and ends
+with ``BENCH PASS`` or ``BENCH FAIL`` and the first error as its last line.
+
+Clocks and resets
+-----------------
+
+=============== ==================================================================================
+Signal          Drive
+=============== ==================================================================================
+``clk``         period from ``+period_ns`` (0.943 ns if absent), high for the half period rounded
+                down to 1 ps
+``ring_clk``    10 ns, first rising edge at 3.217 ns, so its phase against ``clk`` drifts through
+                every value
+``rst_n``       low for 16 ``clk`` cycles at start, then for 8 cycles (the least pulse) or longer in
+                the reset tests
+``ring_rst_n``  low for 8 ``ring_clk`` cycles at start and in the reset tests
+``scan_en``     0, with ``scan_in`` at 0
+=============== ==================================================================================
+
+The bench drives every input at the falling edge of its clock and samples every output at the rising
+edge, so the zero-delay netlist runs see the same order as the RTL. All bench variables are set at
+time 0, and no output is judged before the first reset has acted.
+
+Stimulus
+--------
+
+A case folder holds the files that the model's generator writes: ``size.hex``, ``side.hex``,
+``rec.hex``, ``ctu.hex`` and the expected planes ``expect_y.hex``, ``expect_cb.hex`` and
+``expect_cr.hex``. The bench loads them with ``$readmemh`` and checks them before it starts. A file
+that is missing, short or long, a picture header or CTU record out of place, and a beat whose tag is
+not the one the input order gives all end the run with ``BENCH FAIL``.
+
+Two driver processes send the side-information words and the sample beats on valid/ready. They are
+independent, except that the first beat of a CTU waits until that CTU's record has transferred.
+Pictures follow each other with no gap. A run may insert random idle cycles on either stream, and it
+drives ``flt_ready`` high, low, or in random runs of 1 to 8 cycles.
+
+Checks
+------
+
+The checks below are active in every run.
+
+- Every beat that transfers on ``flt_`` must be four samples of the current picture with ``flt_x`` a
+  multiple of 4, and it must be the next beat of the output order: pass by pass in CTU order, each
+  pass's ALF region in luma, Cb and Cr, rows top to bottom, beats left to right.
+- Each sample must equal the model's. A per-sample map rejects a sample that arrives twice, and a
+  picture is complete only when every sample has arrived. The outputs belong to the oldest picture
+  sent until all of its samples have arrived.
+- A beat offered on ``flt_`` must stay, unchanged, until it transfers.
+- From the sixth rising edge after ``rst_n`` falls, ``rec_ready``, ``side_ready`` and ``flt_valid``
+  must be low. Eight cycles after ``rst_n`` rises, both ready outputs must be high.
+- Once the first reset has acted, the control outputs (``rec_ready``, ``side_ready``, ``flt_valid``,
+  ``scan_out``, ``ring_out_valid``) must never be unknown, and the data of a valid beat or ring byte
+  must be known. Verilator has no unknown values, so this check bites in the four-state simulator.
+- Every ring request gets exactly one response, with the header, address and data that the interface
+  document gives, and no frame arrives unasked.
+- At the end of a run STATUS must show the block idle and the expected error bits. CTU_COUNT and
+  PICTURE_COUNT must equal the passes and pictures that left, and STALL_COUNT the cycles that the
+  bench saw with ``flt_valid`` high and ``flt_ready`` low.
+- A watchdog fails the run after 20,000 cycles without a transfer on any port or ring, and after
+  3,000,000 cycles in all.
+
+A mismatch prints the first ten errors with plane and coordinates.
+
+Ring master
+-----------
+
+The master sends one six-byte request at a time and waits up to 200 ring cycles for its answer. It
+also checks the timing of the ring. A byte for another node must come back 9 rising edges after the
+edge that took it in, which is the 8-cycle pass delay plus the bench's own sampling edge. An answer
+must begin within 17 edges of the request's last byte. The register map is held in one place in the
+bench, together with the error flag (``RING_ERROR_FLAG``, header bit 7 of a response), the ID value
+and the rule that ID alone is held by the ring slave.
+
+Runs
+----
+
+================ ============ =========================================================================
+Run              Case         Stimulus and checks
+================ ============ =========================================================================
+``workload``     workload     Full load with ``flt_ready`` high. Prints ``FIGURE ctu_cycles N``, the
+                              mean cycles between CTU starts from the third CTU on, and fails above
+                              3,300. Power activity for full load.
+``idle``         none         About 40,000 cycles after reset with no stream. Register map, read-only
+                              and unmapped addresses, frames for other nodes, responses and partial
+                              frames passing, back-to-back frames, a second request while one is open
+                              and a request cut short. Power activity for idle.
+``pace``         pace         A CTU may start only 8,660 cycles after the previous one, which is 4K60
+                              at 1.06 GHz. Power activity for the 4K60 stream.
+``rows``         rows         STATUS and SCRATCH under traffic. CTRL hold set in mid-picture: no new
+                              CTU starts, CTU_COUNT stays put and equals the passes that left, and
+                              every CTU begun before the hold is output in full.
+``edges``        edges        Random gaps on both inputs, ``flt_ready`` low 30% of the time.
+``corner``       corner       Random gaps on the side stream, ``flt_ready`` low 20% of the time.
+``bit8``         bit8         Random gaps on the samples, and a stray side word of type 0 between two
+                              CTU records, which must set the side error and change no output.
+``random``       random       Random gaps on both inputs, ``flt_ready`` low 40% of the time.
+``backpressure`` random       ``flt_ready`` held low for 5,000 cycles in mid-picture, then low 50% of
+                              the time.
+``pictures``     pictures     The case's two pictures back to back, a copy of the first with one bad
+                              ``rec_x`` in its first CTU, then the first again. The tag error must be
+                              set and clear through CTRL. Every picture must be output in full, and the
+                              damaged one is compared only beyond 32 luma samples from CTU (0, 0).
+``core_reset``   pace, rows   Four least core resets inside a CTU with ALF off, after odd and even
+                              numbers of register accesses and at ring phases 0.5, 3.0, 5.5 and 8.0 ns
+                              after a rising ring edge, then a long reset in which core registers
+                              answer with the error code and ID does not. Each is followed by an access
+                              in the first ring cycle after the reset, and by checks that no
+                              configuration write was repeated or lost. The rows case then runs whole,
+                              and a final reset overtakes a SCRATCH write in flight.
+``ring_reset``   rows         Four ring resets while the core filters, after odd and even numbers of
+                              accesses, one inside another node's frame and one while a write waits
+                              for its answer. Each is followed by an access in the first ring cycle
+                              after the reset. The pictures stay bit-exact.
+================ ============ =========================================================================
+
+The runs cover the design-review findings as follows: R1 ``edges``, R2 ``corner`` and ``random``, R3
+``rows``, R4 ``pictures``, R5 ``core_reset`` with the unknown-value checks, R6 ``core_reset`` and
+``ring_reset``, R7 ``backpressure``, R8 every run on the project's macro model, S1 ``core_reset``, S2
+``backpressure``, S3 ``rows`` and ``pictures``, and S4 the order and alignment check of every run.
+
+Figures
+-------
+
+``ctu_cycles`` is the figure of the throughput goal. The first two CTU starts are left out because
+the pipeline is still filling.
+
+The pacing interval follows from the 4K60 stream. A 3840 x 2160 picture has 60 x 34 = 2,040 CTUs,
+the bottom row being 48 lines tall, so at 1.06 GHz and 60 pictures a second a CTU starts every
+1.06e9 / (60 x 2,040) = 8,660 cycles.
+
+Running
+-------
+
+The bench needs the RTL files that ``design.json`` lists, the macro model
+``tb/fakeram7_256x256_model.sv`` and the clock-gate model ``tb/ICGx1_ASAP7_75t_R.sv``. It runs from
+the project's root, where it finds ``tests/cases/``.
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --top-module crepe_ilf_tb $(RTL_FILES) \
+     tb/fakeram7_256x256_model.sv tb/ICGx1_ASAP7_75t_R.sv tb/crepe_ilf_tb.sv \
+     --Mdir build/bench -o tb -j 4 --output-split 20000 --output-split-cfuncs 2000
+   build/bench/tb +test=workload +period_ns=0.943
+
+The four-state runs use the simulator that ``tools/README.rst`` names, with the same files, the top
+``crepe_ilf_tb`` and the same plusargs.
+
+================= =================================================================================
+Plusarg           Effect
+================= =================================================================================
+``+test=NAME``    the run, one of the twelve above (``workload`` if absent)
+``+period_ns=P``  ``clk`` period in ns
+``+seed=N``       seed of the random gaps and ``flt_ready`` pattern (1 if absent)
+``+cases=DIR``    folder of the case folders (``tests/cases`` if absent)
+================= =================================================================================
+
+Limits
+------
+
+- The damaged picture of ``pictures`` is compared only away from the damaged CTU, because the model
+  writes no expected output for it.
+- A side word with a bad type at the start of a record is not sent, because the output after it is
+  not defined until the next core reset. Only a stray word between records is.
+- Scan is not exercised here. ``scan_en`` and ``scan_in`` stay at 0.
