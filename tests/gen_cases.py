@@ -139,11 +139,11 @@ def raster(picture, make):
 
 
 # CASES
-def case_workload(rng, alf_every_second=False):
+def case_workload(rng, alf_every_second=False, width=256, height=128, count=2):
     pictures = []
     index = 0
-    for _ in range(2):
-        picture = natural_picture(rng, 256, 112)
+    for _ in range(count):
+        picture = natural_picture(rng, width, height)
         ctus = raster(picture, lambda cx, cy: natural_ctu(rng, picture, cx, cy))
         for ctu in ctus:
             ctu.sao = tuple(natural_sao(rng, (0.0, 0.4, 0.6)) for _ in range(3))
@@ -156,7 +156,8 @@ def case_workload(rng, alf_every_second=False):
 
 
 def case_pace(rng):
-    return case_workload(rng, alf_every_second=True)
+    # Five CTUs at the 4K60 pace of one CTU every 8,660 cycles make a run of about 43,000 cycles.
+    return case_workload(rng, alf_every_second=True, width=320, height=64, count=1)
 
 
 def case_rows(rng):
