@@ -83,7 +83,14 @@ module ilf_alf
   logic        setup;                // cycle after the take
   logic        take;
 
-  assign take = pass_valid && !load_active && !picture_ending && !alf_take && !setup
+  logic        draining;             // pass tail flushed while no next pass is offered
+
+  logic        rows_held;            // rows of the last pass still in the window
+  logic        sao_ready_row;        // a row of the next pass is waiting at the input
+
+  assign sao_ready_row = sao_out_valid && sao_out_tag.first_of_pass;
+  assign take = pass_valid && !load_active && !picture_ending && !draining && !alf_take && !setup
+             && (!rows_held || sao_ready_row)
              && (coef_loads == '0) && !coef_request && !coef_arrive && !offset_update;
 
   // The pass set is latched at the take and the region is worked out from the latched copy a
@@ -382,8 +389,32 @@ module ilf_alf
   logic shift_now;
 
   assign enter_present = buffer_assigned[enter_buffer] && !buffer_entered[enter_buffer];
-  assign flushing = picture_ending && !load_active
-                 && (step_enter_present || window_row_6.present || window_row_5.present || window_row_4.present);
+  logic [4:0] starve_count;
+
+  assign rows_held = step_enter_present || window_row_6.present || window_row_5.present || window_row_4.present;
+  assign flushing = (picture_ending || draining) && !load_active && rows_held;
+
+  // The tail of a pass leaves as the next pass's first rows push it. When
+  // every row of the pass is placed and no next row arrives for 32 cycles
+  // (hold, a paced stream, the end of input), the tail is flushed as at a
+  // picture end, so every begun CTU leaves in full. The next take waits for
+  // the flush, which costs nothing at full load, where SAO is ahead.
+  always_ff @(posedge clk) begin
+    if (!rst_n_local) begin
+      starve_count <= '0;
+      draining <= 1'b0;
+    end else begin
+      if (load_active || picture_ending || !rows_held || sao_out_valid)
+        starve_count <= '0;
+      else if (starve_count != '1)
+        starve_count <= starve_count + 5'd1;
+
+      if (draining && !rows_held)
+        draining <= 1'b0;
+      else if (starve_count == '1)
+        draining <= 1'b1;
+    end
+  end
   assign enter_virtual = !enter_present && flushing;
   assign previous_complete = !step_enter_present || buffer_complete[step_enter_buffer];
   assign room = (pack_free >= 6'(PACK_ROOM));

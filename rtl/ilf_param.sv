@@ -221,8 +221,13 @@ module ilf_param
       coef_bank <= !coef_bank;
   end
 
-  always_ff @(posedge clk)
-    coef_data <= {coef_centre[coef_bank][coef_idx], coef_taps[coef_bank][coef_idx]};
+  // Indexes past the last set read zero
+  always_ff @(posedge clk) begin
+    if (coef_idx < 5'(COEF_SETS))
+      coef_data <= {coef_centre[coef_bank][coef_idx], coef_taps[coef_bank][coef_idx]};
+    else
+      coef_data <= '0;
+  end
 
   // ==========================================================================
   // RECORD ASSEMBLY
@@ -282,6 +287,7 @@ module ilf_param
   logic [1:0]  column_index;
   logic [1:0]  row_index;
   logic [3:0]  region;
+  logic [3:0]  record_region;
   pass_t       record_pass;
   logic [3:0]  record_alf_set;
   ctu_par_t    record_above;
@@ -319,6 +325,11 @@ module ilf_param
     endcase
   end
 
+  // The position is held from the first word on, so the region settles long
+  // before the record is sized.
+  always_ff @(posedge clk)
+    record_region <= region;
+
   // Parameter-line slot: chroma bank cx / 15, word 225 + cx mod 15
   always_comb begin
     if (record_cx >= 6'd45) begin
@@ -354,7 +365,7 @@ module ilf_param
       record_pass.last_col <= columns_left <= 12'd64;
       record_pass.last_row <= rows_left <= 12'd64;
       record_pass.last_of_picture <= columns_left <= 12'd64 && rows_left <= 12'd64;
-      record_alf_set <= region_map[4*region +: 4];
+      record_alf_set <= region_map[4*record_region +: 4];
     end
   end
 

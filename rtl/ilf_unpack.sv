@@ -306,12 +306,13 @@ module ilf_unpack
     if (record_first) begin
       record_cx <= side_head[5:0];
       record_cy <= side_head[11:6];
-      columns_left <= picture_width - {side_head[5:0], 6'd0};
-      rows_left <= picture_height - {side_head[11:6], 6'd0};
     end
   end
 
-  // CTU size, a cycle after the first word
+  // CTU size, used seven words later
+  assign columns_left = picture_width - {record_cx, 6'd0};
+  assign rows_left = picture_height - {record_cy, 6'd0};
+
   always_comb begin
     record_cw = columns_left >= 12'd64 ? 7'd64 : columns_left[6:0];
     record_ch = rows_left >= 12'd64 ? 7'd64 : rows_left[6:0];
