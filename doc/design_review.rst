@@ -26,7 +26,7 @@ with what result.
        unit of the standard moves chroma SAO of row p3 into the lower CTU's pass); ALF keeps no rows.
      - bench run ``edges``: strong horizontal edges at CTU-row boundaries in luma and chroma, ALF on
        both sides, bit-exact against the model
-     - not run yet
+     - passed, bench at 674574d
    * - R2
      - One pass finishes samples of four CTUs with different parameters, but the plan kept one or two
        records; ALF off in one CTU of a four-region corner left its neighbours' samples unfiltered.
@@ -34,7 +34,7 @@ with what result.
      - Four records a pass (own, left, above, above-left), owner chosen per sample, isolation at the
        lane inputs while windows keep loading.
      - bench runs ``corner`` and ``random``
-     - not run yet
+     - passed, bench at 674574d
    * - R3
      - In-place rewrites of boundary rows destroyed data that the next CTU still read, and a read could
        overtake a queued write.
@@ -43,21 +43,21 @@ with what result.
        segment before writing the new one; a read that matches a queued write waits, checked by an
        assertion.
      - bench run ``rows`` (three CTU rows, three CTUs wide); line-buffer assertion in every run
-     - not run yet
+     - passed, bench at 674574d, with the line-buffer assertion active
    * - R4
      - A bottom CTU row shorter than 64 lines broke the tag order, the flush and the coefficient swap.
      - high
      - Picture size in the header, CTU height min(64, H - 64cy), last CTU row finished to the picture
        edge in its own pass, bank swap after the last pass, resynchronization after a tag error.
      - bench run ``pictures`` (height 72, two pictures with different coefficients, tag error)
-     - not run yet
+     - passed, bench at 674574d
    * - R5
      - Synchronous reset did not reach flops behind closed clock gates, so outputs stayed unknown
        after reset.
      - high
      - Every gate enable forced on while the local reset is asserted; least reset pulse of 8 cycles.
      - four-state reset simulation; bench run ``core_reset``
-     - not run yet
+     - passed in the four-state simulator at 674574d (the bench checks every control output for unknowns after reset); the separate reset script is open
    * - R6
      - The two halves of the ring-to-core handshake were reset apart, so a reset of one domain could
        create or repeat an access.
@@ -65,46 +65,46 @@ with what result.
      - A reset of either domain returns both halves to a matching state before either acts; the ring
        slave answers core registers itself while the core is in reset.
      - bench runs ``core_reset`` and ``ring_reset``
-     - not run yet
+     - passed, bench at 674574d
    * - R7
      - Back-pressure on ``flt_ready`` lost a beat or froze ALF and broke its latency.
      - high
      - Output FIFO of at least ceil((9 + 2) x ``LANES`` / 4) beats; ALF reads only with that room free.
      - bench run ``backpressure``; ALF latency assertion
-     - not run yet
+     - passed, bench at 674574d
    * - R8
      - The kit's SRAM model ORs each write into the old word, which hides stale rows.
      - medium
      - The project's own macro model overwrites and returns unknown data after a cycle without a read;
        it is the macro's model for the bench, gate-level runs and sign-off.
      - every bench run on the project's model; a mutant or directed case with a stale row
-     - not run yet
+     - the model is used in every run; no directed stale-row case or mutant yet, so this stays open
    * - R9
      - The flop budget left out the windows, column buffers and capture registers.
      - medium
      - Column context in spare line-buffer words; budget recounted.
      - cell and flop count of the trial synthesis in runs/
-     - not run yet
+     - recorded: 84,935 cells and 33,207 flops at daa974d, 1.7 times the budget, LANES already 2
    * - R10
      - The central band could not hold the pipeline at the planned density.
      - high
      - Band about 50 um, stores and ring slave in the south gap, region densities under 70%.
      - density report of every placement
-     - not run yet
+     - recorded at the trial placement (daa974d): band 56%, channels 36% to 55%, south gap 54%
    * - R11
      - The logic budget is about 740 ps a cycle, not 830, and a six-level tree plus a wide adder does not
        fit one cycle.
      - medium
      - Three tree levels moved into the multiply cycles.
      - placed timing of the ALF lane at the slow corner
-     - not run yet
+     - the ALF window path missed by 24 ps at the trial placement (daa974d) and was shortened in the RTL; not placed again yet
    * - R12
      - The output budget was said to leave too little for clock insertion.
      - none
      - No change: port budgets count from the mean clock arrival, and port registers must sit within
        30 ps of it.
      - sign-off clock check on port registers
-     - not run yet
+     - not run yet (needs the clock tree)
    * - S1
      - A legal core reset can be shorter than one ring period, so the ring half of the handshake misses
        it and the last access is repeated after the reset.
@@ -112,30 +112,30 @@ with what result.
      - Every core reset is latched, and the core half of the handshake stays in reset until the ring half
        has cleared and confirmed it through synchronizers.
      - bench run ``core_reset`` with the shortest pulse at several phases and both parities
-     - not run yet
+     - passed, bench run core_reset at 674574d (shortest pulse, both parities, several phases); a core reset now also ends any open access with the error code
    * - S2
      - Using a registered ``flt_ready`` loses or duplicates output beats.
      - high
      - The output stage is a two-entry skid that accounts for the ready seen one cycle late.
      - bench run ``backpressure``
-     - not run yet
+     - passed, bench at 674574d
    * - S3
      - The end-of-picture flush lacked the rows that ALF needs at the picture bottom.
      - high
      - The last CTU row is finished to the picture edge in its own pass, with no virtual boundary at
        the bottom.
      - bench runs ``rows`` and ``pictures`` against the model
-     - not run yet
+     - passed, bench at 674574d
    * - S4
      - A seven-column shift of the ALF region gives a three-sample last beat.
      - high
      - The ALF region is shifted by eight columns in every plane.
      - every bench run checks that each beat is aligned and full
-     - not run yet
+     - passed, bench at 674574d
    * - S5
      - Four parameter records are too few when passes overlap.
      - high
      - Each stage latches its own copy of the pass set; the store releases a record only when all stages
        have taken it.
      - bench runs ``corner`` and ``random`` with neighbours that differ
-     - not run yet
+     - passed, bench at 674574d

@@ -37,18 +37,18 @@ Port                Dir  Width   Clock      Edge  Meaning
 ``ring_out_valid``  out  1       ring_clk   south a ring byte is present
 ``ring_out_data``   out  8       ring_clk   south ring byte to the next node
 ``scan_en``         in   1       both       south 1 in ``shift``, 0 in ``func``
-``scan_in``         in   24      see below  south scan chain inputs
-``scan_out``        out  24      see below  south scan chain outputs, tied to 0 in the RTL
+``scan_in``         in   32      see below  south scan chain inputs
+``scan_out``        out  32      see below  south scan chain outputs, tied to 0 in the RTL
 =================== ==== ======= ========== ===== ===================================================
 
-Chains 0 to 22 of ``scan_in`` and ``scan_out`` belong to ``clk`` and chain 23 to ``ring_clk``.
+Chains 0 to 30 of ``scan_in`` and ``scan_out`` belong to ``clk`` and chain 31 to ``ring_clk``.
 
 ================ ======= ===================================================================
 Parameter        Value   Effect
 ================ ======= ===================================================================
 ``LANES``        2       filter lanes, 2 or 4, with no effect on the ports
 ``RING_ID``      6'h15   node id of the block on the register ring
-``SCAN_CHAINS``  24      width of ``scan_in`` and ``scan_out``
+``SCAN_CHAINS``  32      width of ``scan_in`` and ``scan_out``
 ================ ======= ===================================================================
 
 In ``func`` the neighbouring blocks take 380 ps of each cycle on the ``rec_`` and ``side_`` ports and
@@ -453,7 +453,8 @@ A register access crosses into the core through a handshake that each reset hold
 agree again. A reset of either domain therefore never creates, repeats or loses an access that was
 acknowledged, whatever the phase of the two clocks. An access answered without error was performed
 once. An access answered with an error, or not answered, was performed at most once, and never after
-the reset ended. Because a core reset resets every core register, an access that a core reset
+the reset ended. A core reset that starts while an access to a core register is open (from its header
+byte to its response) ends that access with the error code. Because a core reset resets every core register, an access that a core reset
 overtakes leaves no effect behind it.
 
 Where requests meet
@@ -484,8 +485,10 @@ says that their order is free.
        after the reset ends is served, as given under Resets.
    * - Ring access while the ring is in reset
      - No response. The frame is lost and the master must send it again.
-   * - Core reset while an access is in the core
-     - The access is answered normally or with the error code, and it is never performed twice.
+   * - Core reset while an access to a core register is open
+     - An access is open from its header byte to its response. A core reset that starts while it is
+       open ends it with the error code, even if the core had performed it before the reset, whose
+       effect the reset then clears. It is never performed after the reset.
    * - Ring reset while an access is in the core
      - No response. The access was performed at most once, before the reset ended, and the master
        sends it again.

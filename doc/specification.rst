@@ -24,7 +24,7 @@ Modes                      ``func``, ``shift``
 Clocks                     ``clk`` (core), ``ring_clk`` (register ring)
 Resets                     ``rst_n`` (core), ``ring_rst_n`` (ring), both active low
 Sizing parameter           ``LANES``, 2 or 4, set to 2
-Scan chains                ``SCAN_CHAINS`` = 24 (23 core, 1 ring)
+Scan chains                ``SCAN_CHAINS`` = 32 (31 core, 1 ring)
 ========================== ===========================================================
 
 ``LANES`` = 3 is not supported, because the ALF output rows are multiples of eight samples and a
@@ -197,6 +197,12 @@ drop of ``flt_ready`` loses no beat and no read word. The coefficient store hold
 sets and one set each for Cb and Cr; a picture header writes the inactive bank, and the banks swap when
 the previous picture's last pass has left ALF. The sets that a pass can use are loaded into working
 registers at the start of the pass, so no coefficient multiplexer lies on the multiply path.
+
+The last rows of a pass normally leave ALF as the first rows of the next pass push them through
+the window. ALF takes the next pass only when its first row waits at the SAO output, and when no row
+arrives for 32 cycles it flushes the held rows as at a picture end. Every begun CTU therefore leaves
+in full under ``hold``, a paced stream or the end of input, and full load loses about 7 cycles a CTU
+to the later take.
 
 While a segment has ALF or SAO off, the AND gates at the lane inputs hold the lane datapath still and
 the lane passes the unfiltered sample.
@@ -448,8 +454,9 @@ A reset of one domain alone leaves the other running.
   loses an access, whatever the phase of the two clocks.
 
 In ``shift``, ``scan_en`` is 1 and both clocks run at 10 ns. Full scan uses mux-D scan flops. The core
-domain has 23 chains of at most 1,200 flops, balanced and stitched by placement after global
-placement, and the ring domain has one chain of its own. No chain ends on a synchronizer's first
+domain has 31 chains of at most 1,200 flops, balanced and stitched by placement after global
+placement, and the ring domain has one chain of its own. The first synthesis gave 33,200 flops, so
+31 chains hold about 1,070 flops each. No chain ends on a synchronizer's first
 stage. Every clock gate takes ``scan_en`` on its test enable.
 
 Clock gating and power
