@@ -46,7 +46,6 @@ module crepe_ilf
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
-  localparam int STEP_ROOM = ((9 + 2) * LANES + 3) / 4;
   localparam int IDLE_CYCLES = 63;
 
   assign scan_out = '0;

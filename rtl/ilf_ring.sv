@@ -198,6 +198,8 @@ module ilf_ring #(
   logic [2:0]  send_index;
 
   // ACCESS STATE MACHINE
+  logic        spoiled;                 // a core reset started while the access was open
+  logic        core_hold_seen;
   state_t      state_next;
   logic        issue;
   logic        respond;
@@ -343,9 +345,6 @@ module ilf_ring #(
   // response, ends the access with the error code. Without this a request
   // that arrived before a short reset could be served after it, and the
   // master could not tell that from a repeat.
-  logic spoiled;
-  logic core_hold_seen;
-
   always_ff @(posedge ring_clk) begin
     core_hold_seen <= core_hold_sync;
     if (!ring_rst_n_local || respond)
