@@ -106,21 +106,26 @@ class and offsets, ALF enables and, through the region map, in the luma filter s
 =========== =============== ===== ======================================================================
 Case        Pictures        CTUs  What it exercises
 =========== =============== ===== ======================================================================
-workload    2 of 256 x 112  16    full load, 10 bits, every filter on in every CTU, a 48-line bottom
-                                  CTU row; the sustained-throughput and power run
-pace        2 of 256 x 112  16    as workload with ALF off in every second CTU (the 4K60 power run)
+workload    2 of 256 x 128  16    full load, 10 bits, every filter on in every CTU, every CTU 64 lines
+                                  tall; the sustained-throughput and power run
+pace        320 x 64        5     as workload with ALF off in every second CTU (the 4K60 power run)
 rows        192 x 200       12    four CTU rows, so the line buffers are reused across three CTU-row
                                   boundaries, and an 8-line bottom CTU row
 edges       128 x 192       6     large flat steps exactly at the CTU-row boundaries in luma and chroma
                                   with flag 2 there, QP 66 to 79, ALF on in every CTU
 corner      256 x 256       16    every CTU its own ALF region; neighbours alternate QP and SAO kind;
-                                  the four CTUs around luma (128, 128) have ALF on except (2, 2)
+                                  the four CTUs around luma (128, 128) have ALF on except (2, 2);
+                                  the luma sets of (1, 1), (2, 1) and (1, 2) and the Cr set have
+                                  centre coefficients of 192, -192, 448 and -448, whose fifth
+                                  radix-4 digits are +1, -1, +2 and -2
 pictures    2 of 192 x 72   12    back-to-back pictures, height not a multiple of 64, different
                                   coefficients, region maps and deblocking offsets
-bit8        128 x 72        4     8-bit video
+bit8        3               6     8-bit video: a 128 x 72 picture, then single-CTU pictures of
+                                  64 x 64 and 64 x 48 with SAO on in every plane, so two passes in a
+                                  row have the same CTU position
 random      192 x 128       6     extremes: QP 0, 79 and 127, alpha offset 15 and beta offset -16, SAO
                                   offsets of -128 and 127 and the standard's largest, overlapping band
                                   pairs, coefficients of -64, 63, -2048 and 2047, samples at 0 and 1023
 =========== =============== ===== ======================================================================
 
-At about 3,100 cycles a CTU with two lanes the 88 CTUs take about 275,000 cycles.
+At about 3,100 cycles a CTU with two lanes the 79 CTUs take about 245,000 cycles.

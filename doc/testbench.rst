@@ -101,7 +101,9 @@ Run              Case         Stimulus and checks
 ``edges``        edges        Random gaps on both inputs, ``flt_ready`` low 30% of the time.
 ``corner``       corner       Random gaps on the side stream, ``flt_ready`` low 20% of the time.
 ``bit8``         bit8         Random gaps on the samples, and a stray side word of type 0 between two
-                              CTU records, which must set the side error and change no output.
+                              CTU records, which must set the side error and change no output. The
+                              case ends in two single-CTU pictures, so SAO sees the same CTU
+                              position in two passes in a row.
 ``random``       random       Random gaps on both inputs, ``flt_ready`` low 40% of the time.
 ``backpressure`` random       ``flt_ready`` held low for 5,000 cycles in mid-picture, then low 50% of
                               the time.
@@ -109,13 +111,16 @@ Run              Case         Stimulus and checks
                               ``rec_x`` in its first CTU, then the first again. The tag error must be
                               set and clear through CTRL. Every picture must be output in full, and the
                               damaged one is compared only beyond 32 luma samples from CTU (0, 0).
-``core_reset``   pace, rows   Four least core resets inside a CTU with ALF off, after odd and even
-                              numbers of register accesses and at ring phases 0.5, 3.0, 5.5 and 8.0 ns
+``core_reset``   pace, rows,  Four least core resets inside a CTU with ALF off, after odd and even
+                 bit8         numbers of register accesses and at ring phases 0.5, 3.0, 5.5 and 8.0 ns
                               after a rising ring edge, then a long reset in which core registers
                               answer with the error code and ID does not. Each is followed by an access
                               in the first ring cycle after the reset, and by checks that no
                               configuration write was repeated or lost. The rows case then runs whole,
-                              and a final reset overtakes a SCRATCH write in flight.
+                              and a reset overtakes a SCRATCH write in flight. Last, the 64 x 48
+                              picture of bit8 runs, a least reset follows it, and the 64 x 64 and
+                              128 x 72 pictures run, so the first pass after the reset has the
+                              position of the last pass before it.
 ``ring_reset``   rows         Four ring resets while the core filters, after odd and even numbers of
                               accesses, one inside another node's frame and one while a write waits
                               for its answer. Each is followed by an access in the first ring cycle
@@ -171,3 +176,6 @@ Limits
 - A side word with a bad type at the start of a record is not sent, because the output after it is
   not defined until the next core reset. Only a stray word between records is.
 - Scan is not exercised here. ``scan_en`` and ``scan_in`` stay at 0.
+- Values and order are checked, but cycle timing is not, apart from the pacing and throughput
+  figures. A change that only moves a handshake by a cycle or two, such as a later change of the
+  pass set, passes.

@@ -18,6 +18,14 @@ EXTREME_OFFSETS = (
     (-128, 127, -128, 127),
 )
 
+# Centres whose fifth radix-4 digit is +1, -1, +2 and -2, with taps that keep the gain at 64
+STRONG_CENTRES = (
+    [-8] * 8 + [192],
+    [16] * 8 + [-192],
+    [-24] * 8 + [448],
+    [32] * 8 + [-448],
+)
+
 
 # SIDE INFORMATION WORDS
 def pack_picture_header(picture):
@@ -210,6 +218,14 @@ def case_corner(rng):
         return ctu
 
     ctus = raster(picture, make)
+
+    # The luma sets of the three CTUs with ALF on around (128, 128) and the Cr set take the
+    # strong centres. They are assigned without random draws, to keep the samples and the other
+    # parameters on the seed's sequence.
+    for (cx, cy), taps in zip(((1, 1), (2, 1), (1, 2)), STRONG_CENTRES):
+        region = m.alf_region(cx, cy, picture.width, picture.height)
+        picture.coefficients[picture.region_map[region]] = list(taps)
+    picture.coefficients[17] = list(STRONG_CENTRES[3])
     return [(picture, ctus, natural_planes(rng, picture))]
 
 
@@ -226,7 +242,18 @@ def case_pictures(rng):
 def case_bit8(rng):
     picture = natural_picture(rng, 128, 72, bit_depth=8)
     ctus = raster(picture, lambda cx, cy: natural_ctu(rng, picture, cx, cy, qp_range=(20, 64)))
-    return [(picture, ctus, natural_planes(rng, picture))]
+    pictures = [(picture, ctus, natural_planes(rng, picture))]
+
+    # Two single-CTU pictures follow, so two passes in a row have the same CTU position.
+    # SAO is on in every plane, so a set taken from the wrong picture shows.
+    for height in (64, 48):
+        small = natural_picture(rng, 64, height, bit_depth=8)
+        small_ctus = raster(small, lambda cx, cy: natural_ctu(rng, small, cx, cy, qp_range=(20, 64)))
+        for ctu in small_ctus:
+            ctu.sao = tuple(natural_sao(rng, (0.0, 0.5, 0.5)) for _ in range(3))
+            ctu.alf_enable = (True, True, True)
+        pictures.append((small, small_ctus, natural_planes(rng, small)))
+    return pictures
 
 
 def case_random(rng):
