@@ -31,15 +31,21 @@ REPORTS = $(BUILD)/reports/asap7/$(DESIGN)/base
 FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/m7_reservation.tcl \
   flow/post_floorplan.tcl flow/scan.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/post_global_place.tcl flow/post_detail_place.tcl flow/density.tcl
+CTS_SCRIPTS = flow/route.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_report.tcl constraints/func.sdc
 
 include tools/tools.mk
 
-.PHONY: synth unit-cells floorplan place checks timing equivalence early floorplan-check picture clean
+.PHONY: synth unit-cells floorplan place cts global-route route gds final-timing checks timing equivalence \
+  early floorplan-check picture routed-picture clean
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(BUILD)/$(DESIGN)_placed.def
+cts: $(RESULTS)/4_cts.odb
+global-route: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+gds: $(BUILD)/$(DESIGN).gds $(BUILD)/$(DESIGN)_final.def
 
 $(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
 	mkdir -p $(SYNTH_DIR)
@@ -69,6 +75,34 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
 $(BUILD)/$(DESIGN)_placed.def: $(RESULTS)/3_place.odb flow/export.tcl
 	$(FLOW_SCRIPT)flow/export.tcl EXPORT_STAGE=3_place EXPORT_DEF=$@ EXPORT_NETLIST=$(BUILD)/$(DESIGN)_placed.v
 
+# CLOCK TREE, ROUTING AND GDS
+# Each stage saves its database, so a change reruns the flow from the stage that it touches.
+# Global routing stops on overflow. Its report (clock_global_route.txt) is judged before the
+# detailed route is started.
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS)
+	$(FLOW) do-cts
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/post_global_route.tcl
+	$(FLOW) do-grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb flow/pre_final_report.tcl
+	$(FLOW) do-finish
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(FLOW) do-gds
+
+$(BUILD)/$(DESIGN).gds: $(RESULTS)/6_final.gds
+	cp $< $@
+
+$(BUILD)/$(DESIGN)_final.def: $(RESULTS)/6_final.def
+	cp $< $@
+
+final-timing: $(RESULTS)/6_final.def flow/final_timing.tcl flow/clock_report.tcl
+	$(FLOW_SCRIPT)flow/final_timing.tcl | tee $(REPORTS)/timing_final.txt
+
 # CHECKS ON THE PLACED DESIGN
 checks: $(BUILD)/$(DESIGN)_placed.def
 	$(FLOW_SCRIPT)flow/checks.tcl CHECK_STAGE=3_place CHECK_SDC=constraints/func.sdc SCAN_ENABLE_FREE=0
@@ -89,6 +123,10 @@ floorplan-check: $(BUILD)/$(DESIGN)_placed.def
 
 picture: $(BUILD)/$(DESIGN)_placed.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(DESIGN)_placed.def PICTURE_PNG=$(BUILD)/$(DESIGN)_placed.png \
+	  openroad -exit flow/picture.tcl
+
+routed-picture: $(BUILD)/$(DESIGN)_final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/$(DESIGN)_final.png \
 	  openroad -exit flow/picture.tcl
 
 clean:

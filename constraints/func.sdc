@@ -79,6 +79,10 @@ set_output_delay {*}$ring -min 0 [get_ports "scan_out\[$ring_chain\]"]
 if {$scan_free} {
   set_input_delay {*}$core -max 283 [get_ports scan_en]
   set_input_delay {*}$core -min 0 [get_ports scan_en]
+  # scan_en changes only around shift, whose clocks run at 10 ns, so its setup paths get ten
+  # core periods. Hold is still checked at the launching edge.
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
 }
 
 # RESETS
@@ -99,3 +103,7 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Status and acknowledge toggles back to the ring, bounded the same way.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# scan_en reaches the ring domain's flops too, and is bounded there by the shift period.
+if {$scan_free} {
+  set_max_delay 9430 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
+}

@@ -53,3 +53,8 @@ export POST_DETAIL_PLACE_TCL = flow/post_detail_place.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SKIP_REPORT_METRICS = 1
+
+# LATER STAGES
+# Settings from the clock tree on stand in a file of their own, so that a change to them
+# leaves synthesis and placement as they are.
+include flow/route.mk

@@ -81,7 +81,9 @@ utl::info FLW 903 [format "Cells %.0f um2, scan %.0f um2, planned %.0f um2; core
 
 # MACRO PLACEMENT
 # The luma row leaves three equal channels: L0|L1, L2|L3 and the one west of L4. L1 and L2
-# stand back to back. Chroma channels keep the planned width and the rest is the south gap.
+# stand back to back, at least two sites apart. Their obstructions on M1 to M4 reach their
+# edges, and M4 asks for 72 nm beside wide metal.
+# Chroma channels keep the planned width and the rest is the south gap.
 # place_macro puts pins on their tracks and may shift a macro slightly, so each position
 # counts from where the previous macro really stands.
 proc place_sram {inst x y orientation site_width row_height} {
@@ -94,7 +96,7 @@ proc place_sram {inst x y orientation site_width row_height} {
 set luma_channel [grid_floor [expr {($core_width - 5 * $macro_width) / 3.0 - $site_width}] $site_width]
 set luma_y [expr {$core_y1 - $macro_height}]
 set x $core_x0
-foreach inst $luma orientation {MY R0 MY R0 R0} gap [list $luma_channel 0 $luma_channel $luma_channel 0] {
+foreach inst $luma orientation {MY R0 MY R0 R0} gap [list $luma_channel [expr {2 * $site_width}] $luma_channel $luma_channel 0] {
   set x [expr {[place_sram $inst $x $luma_y $orientation $site_width $row_height] + $gap}]
 }
 set chroma_y $core_y0

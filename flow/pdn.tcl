@@ -41,9 +41,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # M6 STRAPS
 # The M6 straps join only the M5 straps. They stand in a grid of their own, because pdngen
-# builds no via stack from M5 to M8 through a layer that its own grid uses.
+# builds no via stack from M5 to M8 through a layer that its own grid uses. Each pair stands
+# midway between two M8 pairs, because the M6 landing of a stack under an M8 strap is as tall
+# as that strap and shorts to any M6 strap of the other supply below it.
 define_pdn_grid -name lateral -voltage_domains CORE
-add_pdn_stripe -grid lateral -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid lateral -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 14.2
 add_pdn_connect -grid lateral -layers {M5 M6}
 
 # SRAM GRID

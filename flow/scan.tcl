@@ -195,6 +195,17 @@ proc stitch_scan_chains {max_length strip_height chain_file} {
       [$inverter findITerm A] connect $source
       set source [odb::dbNet_create $block "scan_out_inverted_$index"]
       [$inverter findITerm Y] connect $source
+    } else {
+      # A chain of even length ends in a buffer at its port, kept from repair, because repair
+      # took the port buffer off one such chain and left its last flop driving scan_out. The
+      # buffer stands at the pin, so that the long wire is on the flop's side, where repair
+      # can still buffer it.
+      set pin_box [lindex [[lindex [$out getBPins] 0] getBoxes] 0]
+      set buffer [new_cell $block BUFx2_ASAP7_75t_R "scan_out_buffer_$index" [$pin_box xMin] [$pin_box yMin]]
+      [$buffer findITerm A] connect $source
+      set source [odb::dbNet_create $block "scan_out_buffered_$index"]
+      [$buffer findITerm Y] connect $source
+      $buffer setDoNotTouch 1
     }
     $out connect $source
     utl::info FLW 935 "Chain $index on $clock: [llength $members] flops[expr {$inverted ? ", inverter before scan_out" : ""}]."
@@ -224,6 +235,7 @@ proc build_scan_enable_tree {leaf_fanout branch_fanout strip_height} {
   }
 
   # Buffers and inverter pairs that placement's repair put on the net are taken out first.
+  # Repair also uses the clock inverters (CKINVDC) there.
   set loads {}
   set pending [list $net 0]
   set old_cells {}
@@ -233,8 +245,9 @@ proc build_scan_enable_tree {leaf_fanout branch_fanout strip_height} {
       if {[$pin isOutputSignal]} continue
       set inst [$pin getInst]
       set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] || [string match INV* $master]} {
-        lappend pending [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master]}]
+      set inverter [regexp {^(CK)?INV} $master]
+      if {[string match BUF* $master] || $inverter} {
+        lappend pending [[$inst findITerm Y] getNet] [expr {$inverted ^ $inverter}]
         lappend old_cells $inst
       } elseif {$inverted} {
         utl::error FLW 937 "[$inst getName]/[[$pin getMTerm] getName] reads scan_en inverted."

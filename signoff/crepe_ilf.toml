@@ -1,10 +1,13 @@
 include = "signoff/crepe_ilf.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/crepe_ilf.v"
-def = "build/flow/crepe_ilf_final.def"
-gds = "build/flow/crepe_ilf.gds"
+synth = "$build/synth/crepe_ilf.v"
+def = "$build/crepe_ilf_final.def"
+gds = "$build/crepe_ilf.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,104 @@
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# Each SRAM gets a clock buffer of its own beside its pin, fed from the tree net that clocks the
+# gate of its write registers. The SRAM is then clocked about one gate ahead of those registers,
+# which gives its inputs most of the 50 ps of hold that it asks for and costs little of their
+# long setup margin.
+
+# Cell that drives a clock net, past the tree's buffers and inverters
+proc tree_source {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} { return $driver }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+foreach {sram source} $::sram_clock_sources {
+  set macro [$block findInst $sram]
+  set pin [$macro findITerm {wd_in[0]}]
+  set write_register ""
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach other [[$pin getNet] getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock]} break
+    if {[[$driver getMaster] isSequential]} {
+      set write_register $driver
+      break
+    }
+    set pin [lindex [lmap input [$driver getITerms] { if {![$input isInputSignal]} continue; set input }] 0]
+  }
+  if {$write_register eq ""} { utl::error FLW 944 "$sram/wd_in\[0\] comes from no register within eight cells." }
+  set gate [tree_source [[$write_register findITerm CLK] getNet]]
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    utl::error FLW 945 "[$write_register getName] has no clock gate of its own."
+  }
+  set feed [[$gate findITerm CLK] getNet]
+  if {[tree_source $feed] eq "" || [[tree_source $feed] getName] ne $source} {
+    utl::error FLW 946 "The gate [$gate getName] lies on another clock than $sram."
+  }
+
+  set pin [$macro findITerm clk]
+  set box [$pin getBBox]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${sram}_clock_buffer]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set sram_clock [odb::dbNet_create $block ${sram}_clock]
+  $sram_clock setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $sram_clock
+  $pin connect $sram_clock
+  utl::info FLW 942 "$sram clocked from [$feed getName], the clock of [$gate getName]."
+}
+detailed_placement
+
+# TRUNK RULE
+# The trunk runs from the clk port through the root gate down to the nets that drive clock gates
+# or registers. It gets twice the spacing of a plain wire. A wider trunk is no use here, because
+# the router draws a wide wire at the least width wherever its via cuts would have to be as wide.
+create_ndr -name clock_trunk -spacing *2
+set trunk {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  set only_tree 1
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} continue
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV)} $master] || [string match *u_root_gate* [$inst getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+      }
+    } else {
+      set only_tree 0
+    }
+  }
+  if {$only_tree} { lappend trunk $net }
+}
+foreach net $trunk { assign_ndr -ndr clock_trunk -net [$net getName] }
+utl::info FLW 943 "Trunk rule on [llength $trunk] clock nets."
+
+# CONSTRAINTS WITH THE TREE BUILT
+# Port delays now count from the mean clock arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $::env(TREE_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# TIMING REPAIR
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+
+# REPORTS
+set report_stage cts
+source flow/clock_report.tcl
