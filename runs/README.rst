@@ -4,11 +4,22 @@ Runs
 We keep one row for each run that decided something. Timing before the clock tree uses ideal
 clocks and wires estimated from placement. Setup is at the slow corner (SS, 0.63 V, 100 C) and
 hold at the fast corner, both with 5% derates and the SRAMs' typical view derated by 10%, so
-every figure that rests on the SRAM is an estimate.
+every figure that rests on the SRAM is an estimate. After the clock tree the clocks are
+propagated. Rows that end in detailed routing give timing at global route, with the router's own
+count of violations, and rows that reach the GDS give timing with extracted parasitics.
+Overflow counts gcell edges with no track left.
 
-========================================  =======  ===============================  =========  =========  =========  ========  =======  =========================================
-Run                                       Commit   Stage                            WNS (ps)   TNS (ps)   Hold (ps)  Overflow  DRC      Area
-========================================  =======  ===============================  =========  =========  =========  ========  =======  =========================================
-`First placement <trial_placement.rst>`_  1bc045c  placement, scan chains too long  not timed  not timed  not timed  not run   not run  252.8 x 253.0 um die
-`Trial placement <trial_placement.rst>`_  daa974d  placement                        -45.9      -178.0     -6.4       not run   not run  252.6 x 252.7 um die, 18,516 um2 of cells
-========================================  =======  ===============================  =========  =========  =========  ========  =======  =========================================
+==============================================  =======  ===================================  =========  =========  =========  ========  =======  =========================================
+Run                                             Commit   Stage                                WNS (ps)   TNS (ps)   Hold (ps)  Overflow  DRC      Area
+==============================================  =======  ===================================  =========  =========  =========  ========  =======  =========================================
+`First placement <trial_placement.rst>`_        1bc045c  placement, scan chains too long      not timed  not timed  not timed  not run   not run  252.8 x 253.0 um die
+`Trial placement <trial_placement.rst>`_        daa974d  placement                            -45.9      -178.0     -6.4       not run   not run  252.6 x 252.7 um die, 18,516 um2 of cells
+`First tree <route_first.rst>`_                 5d2591a  clock tree, stopped in hold repair   -3.7       -7.3       -123.7     not run   not run  254.3 x 254.3 um die
+`First route <route_first.rst>`_                5d2591a  detailed route, grid shorts on M6    +32.7      0          +11.0      0         4,312    254.3 x 254.3 um die
+`M6 straps moved <route_first.rst>`_            5d2591a  detailed route, L1 and L2 too close  +13.4      0          +10.2      0         4        254.3 x 254.3 um die
+`L1 and L2 one site apart <route_first.rst>`_   5d2591a  detailed route, M4 spacing           +17.0      0          +10.2      0         1        254.3 x 254.3 um die
+`L1 and L2 two sites apart <route_first.rst>`_  5d2591a  GDS, scan_out[1] unbuffered          +23.3      0          +5.7       0         0        254.3 x 254.3 um die, 20,598 um2 of cells
+`Trunk spacing rule <route_first.rst>`_         5d2591a  GDS                                  +30.1      0          +8.2       0         0        254.3 x 254.3 um die, 20,573 um2 of cells
+`Scan buffer at the flop <route_first.rst>`_    b4dc2dc  GDS, slew on scan_out                +51.3      0          +5.9       0         0        254.0 x 254.1 um die, 20,727 um2 of cells
+`Routed block <route_first.rst>`_               b4dc2dc  GDS                                  +24.1      0          +8.9       0         0        254.0 x 254.1 um die, 20,650 um2 of cells
+==============================================  =======  ===================================  =========  =========  =========  ========  =======  =========================================
