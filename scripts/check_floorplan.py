@@ -268,7 +268,7 @@ def main():
             if len(reached) > depth * 4:
                 break
             for inst, pin in members_of.get(current, []):
-                if pin == "A" and inst in components and re.match(r"(BUF|INV)", components[inst][0]):
+                if pin == "A" and inst in components and re.match(r"(BUF|INV|CKINV|HB)", components[inst][0]):
                     output = by_pin.get((inst, "Y"))
                     if output and output not in reached:
                         reached.append(output)
@@ -292,7 +292,7 @@ def main():
                 problems.append(f"chain {index} forks after {len(chain)} flops")
                 break
             chain.append(following[0])
-            nets_here = through_buffers(by_pin.get((following[0], "QN")), depth=1)
+            nets_here = through_buffers(by_pin.get((following[0], "QN")), depth=3)
         chains.append(chain)
         seen.update(chain)
         for first, second in zip(chain, chain[1:] + [None]):
