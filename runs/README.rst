@@ -22,4 +22,5 @@ Run                                             Commit   Stage                  
 `Trunk spacing rule <route_first.rst>`_         5d2591a  GDS                                  +30.1      0          +8.2       0         0        254.3 x 254.3 um die, 20,573 um2 of cells
 `Scan buffer at the flop <route_first.rst>`_    b4dc2dc  GDS, slew on scan_out                +51.3      0          +5.9       0         0        254.0 x 254.1 um die, 20,727 um2 of cells
 `Routed block <route_first.rst>`_               b4dc2dc  GDS                                  +24.1      0          +8.9       0         0        254.0 x 254.1 um die, 20,650 um2 of cells
+`CI placement <ci_placement.rst>`_              dd5f469  placement                            -7.5       -21.3      -6.4       not run   not run  254.0 x 254.1 um die
 ==============================================  =======  ===================================  =========  =========  =========  ========  =======  =========================================
