@@ -484,10 +484,15 @@ Floorplan
 ---------
 
 The outline is near-square, within 1.1:1, and sized at the trial synthesis so that standard cells
-fill 53% of the core area outside the macros. The plan's estimate is 48,500 cells and 10,800 um2
-before the tree and repair; with 10% for the tree and repair that gives a core of about 218 x 218 um,
-of which the nine macros (33.25 x 84 um each, 25,140 um2) take about 53%. The trial synthesis replaces
-these estimates; runs/ records the figures.
+fill 53% of the core area outside the macros. The plan's estimate was 48,500 cells and 10,800 um2
+before the tree and repair, for a core of about 218 x 218 um. The first synthesis counted 84,935
+cells, 33,207 flops and 15,428 um2 of cells at ``LANES`` = 2, which is already the least lane count,
+so the planned size is corrected to about 85,000 cells after synthesis (114,000 placed cells with
+scan, the tree and repair in the first routed block). With 2,421 um2 more for the scan flops and 10%
+for the tree and repair, 53% utilization outside the nine macros (33.25 x 84 um each, 25,140 um2)
+gives a die of about 254 x 254 um. The central band is then about 81 um tall, the luma channels
+about 28 um wide and the south gap about 88 um wide, and the placed densities of every region stay
+between 40% and 58%.
 
 ::
 
