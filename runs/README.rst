@@ -23,4 +23,5 @@ Run                                             Commit   Stage                  
 `Scan buffer at the flop <route_first.rst>`_    b4dc2dc  GDS, slew on scan_out                +51.3      0          +5.9       0         0        254.0 x 254.1 um die, 20,727 um2 of cells
 `Routed block <route_first.rst>`_               b4dc2dc  GDS                                  +24.1      0          +8.9       0         0        254.0 x 254.1 um die, 20,650 um2 of cells
 `CI placement <ci_placement.rst>`_              dd5f469  placement                            -7.5       -21.3      -6.4       not run   not run  254.0 x 254.1 um die
+`Whole sign-off <signoff_first.rst>`_           b4dc2dc  sign-off, stopped unfinished         +30.3      0          +8.4       0         not run  254.0 x 254.1 um die, structure and equiv fail
 ==============================================  =======  ===================================  =========  =========  =========  ========  =======  =========================================
