@@ -57,6 +57,21 @@ proc replace_scan_flops {} {
     [$scan_flop findITerm SE] connect $scan_enable
     incr swapped
   }
+  # Clock gates that synthesis inferred have their test enable tied low, which would stop the
+  # clock of their registers during shift. Every gate's test enable goes on scan_en.
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} continue
+    set test_enable [$inst findITerm SE]
+    set old [$test_enable getNet]
+    if {$old eq $scan_enable} continue
+    $test_enable disconnect
+    if {$old ne "NULL"} { remove_dangling $old }
+    $test_enable connect $scan_enable
+    incr gates
+  }
+  utl::info FLW 938 "Put the test enable of $gates clock gates on scan_en."
+
   foreach inst [$block getInsts] {
     if {[string match DFF* [[$inst getMaster] getName]]} {
       utl::error FLW 930 "[$inst getName] ([[$inst getMaster] getName]) has no scan twin."
@@ -187,6 +202,12 @@ proc stitch_scan_chains {max_length strip_height chain_file} {
     set old [$out getNet]
     if {$old ne "NULL"} {
       $out disconnect
+      # The RTL ties scan_out low, and synthesis may share that tie with other constant pins
+      # under the port's name. A net left with loads is renamed, so that the netlist does
+      # not read as a second driver on the port.
+      if {[$old getName] eq [$out getName] && [llength [$old getITerms]] > 1} {
+        $old rename "scan_out_tie_$index"
+      }
       remove_dangling $old
     }
     if {$inverted} {
