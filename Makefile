@@ -34,6 +34,7 @@ PLACE_SCRIPTS = flow/post_global_place.tcl flow/post_detail_place.tcl flow/densi
 CTS_SCRIPTS = flow/route.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_report.tcl constraints/func.sdc
 
 include tools/tools.mk
+include tools/sim.mk
 
 .PHONY: synth unit-cells floorplan place cts global-route route gds final-timing checks timing equivalence \
   early floorplan-check picture routed-picture clean
@@ -131,3 +132,21 @@ routed-picture: $(BUILD)/$(DESIGN)_final.def
 
 clean:
 	rm -rf $(BUILD)
+
+# SCAN AND RESET SIMULATION
+# Both run on the routed netlist from X. SIM_WORK takes the testbench, the copy of the netlist
+# and the traces, so that a layout build can be checked without writing into it.
+SIM_WORK ?= $(BUILD)/gatesim
+GATE_MODELS = tb/ICGx1_ASAP7_75t_R.sv tb/fakeram7_256x256_model.sv
+
+.PHONY: scan-shift reset-unknown
+
+scan-shift:
+	python3 scripts/scan_shift.py --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.txt \
+	  --models $(GATE_MODELS) --work $(SIM_WORK)/scan_shift --simulator "$(call gate_sim,scan_shift_tb)" \
+	  $(SCAN_SHIFT_ARGS)
+
+reset-unknown:
+	python3 scripts/reset_unknown.py --netlist $(RESULTS)/6_final.v --testbench tb/reset_unknown_tb.sv \
+	  --models $(GATE_MODELS) --work $(SIM_WORK)/reset_unknown --simulator "$(call gate_sim,reset_unknown_tb)" \
+	  $(RESET_UNKNOWN_ARGS)
