@@ -26,6 +26,8 @@ export CORE_MARGIN = 1.62
 export CORE_CELL_UTILIZATION = 53
 export CELL_GROWTH_PERCENT = 10
 export CHANNEL_WIDTH = 14
+# Core of the RTL freeze: 250.776 x 250.830 um, a die of 254.016 x 254.070 um with the margin.
+export FROZEN_CORE = 250.776 250.830
 export FOOTPRINT_TCL = flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/post_floorplan.tcl
 export REMOVE_ABC_BUFFERS = 1

@@ -54,6 +54,18 @@ set core_fill [expr {$::env(CORE_CELL_UTILIZATION) / 100.0}]
 set core_area [expr {$macro_area + $planned_area / $core_fill}]
 set core_width [grid_ceil [expr {sqrt($core_area)}] $site_width]
 set core_height [grid_ceil [expr {$core_area / $core_width}] $row_height]
+
+# FROZEN OUTLINE
+# From RTL freeze on, the core keeps the size that the trial netlist gave. The size derived
+# from this netlist is still printed, so that growth of the logic shows.
+if {[info exists ::env(FROZEN_CORE)] && $::env(FROZEN_CORE) ne ""} {
+  lassign $::env(FROZEN_CORE) frozen_width frozen_height
+  utl::info FLW 905 [format "Derived core %.3f x %.3f um, frozen core %.3f x %.3f um (%+.1f%% in area)." \
+    $core_width $core_height $frozen_width $frozen_height \
+    [expr {100.0 * ($core_width * $core_height / ($frozen_width * $frozen_height) - 1.0)}]]
+  set core_width $frozen_width
+  set core_height $frozen_height
+}
 set channel $::env(CHANNEL_WIDTH)
 set least_width [expr {5 * $macro_width + 3 * $channel}]
 if {$core_width < $least_width} {
