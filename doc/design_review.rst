@@ -77,8 +77,11 @@ with what result.
      - medium
      - The project's own macro model overwrites and returns unknown data after a cycle without a read;
        it is the macro's model for the bench, gate-level runs and sign-off.
-     - every bench run on the project's model; a mutant or directed case with a stale row
-     - the model is used in every run; no directed stale-row case or mutant yet, so this stays open
+     - every bench run on the project's model; the stale case of bench run ``rows``, a 1024 x 72
+       picture whose rows reach the second luma and chroma banks, then a 128 x 136 picture
+     - passed, bench on the RTL at 21901ad; the stale case fails when the second luma bank drops its
+       row writes, and when the macro model drops row writes from the end of the case's first
+       picture on
    * - R9
      - The flop budget left out the windows, column buffers and capture registers.
      - medium

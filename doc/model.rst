@@ -123,9 +123,13 @@ pictures    2 of 192 x 72   12    back-to-back pictures, height not a multiple o
 bit8        3               6     8-bit video: a 128 x 72 picture, then single-CTU pictures of
                                   64 x 64 and 64 x 48 with SAO on in every plane, so two passes in a
                                   row have the same CTU position
+stale       2               38    played after ``rows`` in the same run: a 1024 x 72 picture, whose rows
+                                  reach the second luma and chroma banks, then a 128 x 136 8-bit
+                                  picture whose stored rows differ from the first one's, so a row read
+                                  before it is written shows (R8)
 random      192 x 128       6     extremes: QP 0, 79 and 127, alpha offset 15 and beta offset -16, SAO
                                   offsets of -128 and 127 and the standard's largest, overlapping band
                                   pairs, coefficients of -64, 63, -2048 and 2047, samples at 0 and 1023
 =========== =============== ===== ======================================================================
 
-At about 3,100 cycles a CTU with two lanes the 79 CTUs take about 245,000 cycles.
+At about 3,100 cycles a CTU with two lanes the 117 CTUs take about 363,000 cycles.

@@ -95,9 +95,14 @@ Run              Case         Stimulus and checks
                               and a request cut short. Power activity for idle.
 ``pace``         pace         A CTU may start only 8,660 cycles after the previous one, which is 4K60
                               at 1.06 GHz. Power activity for the 4K60 stream.
-``rows``         rows         STATUS and SCRATCH under traffic. CTRL hold set in mid-picture: no new
+``rows``         rows, stale  STATUS and SCRATCH under traffic. CTRL hold set in mid-picture: no new
                               CTU starts, CTU_COUNT stays put and equals the passes that left, and
-                              every CTU begun before the hold is output in full.
+                              every CTU begun before the hold is output in full. The stale case
+                              follows on the line buffer that the rows case left. Its 1024 x 72
+                              picture stores the rows of CTU columns 12 to 15 in the second luma bank
+                              and those of column 15 in the second chroma bank, and its 128 x 136
+                              8-bit picture has three CTU rows. A stored row read before the current
+                              picture or CTU row wrote it gives wrong samples.
 ``edges``        edges        Random gaps on both inputs, ``flt_ready`` low 30% of the time.
 ``corner``       corner       Random gaps on the side stream, ``flt_ready`` low 20% of the time.
 ``bit8``         bit8         Random gaps on the samples, and a stray side word of type 0 between two
@@ -129,8 +134,9 @@ Run              Case         Stimulus and checks
 
 The runs cover the design-review findings as follows: R1 ``edges``, R2 ``corner`` and ``random``, R3
 ``rows``, R4 ``pictures``, R5 ``core_reset`` with the unknown-value checks, R6 ``core_reset`` and
-``ring_reset``, R7 ``backpressure``, R8 every run on the project's macro model, S1 ``core_reset``, S2
-``backpressure``, S3 ``rows`` and ``pictures``, and S4 the order and alignment check of every run.
+``ring_reset``, R7 ``backpressure``, R8 the stale case of ``rows`` on the project's macro model, S1
+``core_reset``, S2 ``backpressure``, S3 ``rows`` and ``pictures``, and S4 the order and alignment check
+of every run.
 
 Figures
 -------
@@ -141,6 +147,55 @@ the pipeline is still filling.
 The pacing interval follows from the 4K60 stream. A 3840 x 2160 picture has 60 x 34 = 2,040 CTUs,
 the bottom row being 48 lines tall, so at 1.06 GHz and 60 pictures a second a CTU starts every
 1.06e9 / (60 x 2,040) = 8,660 cycles.
+
+Mutant draw
+-----------
+
+A survivor of the sign-off mutant draw gets a stronger case when it changes what the specification
+fixes. The survivors of the draw on the current RTL stand as follows.
+
+================================================ =====================================================
+Mutant                                           Outcome
+================================================ =====================================================
+``ilf_alf_booth.sv`` line 17, centre bit 9       caught by ``corner``, whose centre coefficients of
+inverted in the +1 select of the fifth digit     192 and -192 have +1 and -1 as that digit
+``ilf_dbk_output.sv`` line 508, ``beat == 6'd0`` equivalent, see below
+stuck at 1 in the first-of-pass mark
+``ilf_sao.sv`` line 229, ``!set_loaded`` stuck   timing only in two-state runs, caught by the
+at 0 in ``new_set``                              four-state runs, see below
+``ilf_param.sv`` line 466, update of the         timing only, see below
+deblocking take flag inverted
+================================================ =====================================================
+
+The first-of-pass mutant marks every beat of the first luma row of a pass instead of its first beat
+alone. SAO reads the mark only to see a new pass at the CTU position it already holds, and only while
+its stream writer is idle and has released the set. The writer is started for a pass before it can
+take the pass's first beat, and it stays started until the last beat of the Cr plane, because its
+planes follow each other without an idle cycle. A later beat of the first row reaches the head of the SAO input buffer only after the
+writer has taken the first one. No mark other than the first ever meets an idle writer, so the
+mutant changes no state. The four-state ``core_reset`` run, whose passes repeat a CTU position across
+a reset, gives the same output beats and ready levels in every cycle with and without it.
+
+Without ``!set_loaded``, SAO takes a pass set only when its CTU position differs from the held one or
+when the first deblocked beat of the pass arrives. The flag is low only from a core reset to the
+first take, and the held position is loaded during the reset from the parameter store's pass
+descriptor, which no reset clears. In two-state runs the first pass after a reset therefore keeps the
+held position only when the last CTU sized before the reset was (0, 0). SAO then takes that pass when
+its first beat arrives instead of when it is offered. The store holds the set until all three stages
+have taken it, so the descriptor and the parameters are the same. In ``core_reset`` the first output
+beat after such a reset leaves 2 cycles later, and no sample, order or count changes. The
+specification gives no latency, so we add no cycle-exact check. In the four-state runs the held
+position is unknown after power-on, the take becomes unknown, and every run that streams a picture
+fails on unknown output data.
+
+The inverted take flag of deblocking toggles while a pass set waits for the other stages, instead of
+holding. The set could change too early only if SAO and ALF took it before deblocking. ALF with rows
+held takes a pass only when its first row waits at the SAO output, which needs deblocking to have
+taken it. ALF without rows held has received every row of the previous pass, so the deblocking
+stages are idle, and deblocking takes the offered pass one cycle after the offer, in the same cycle as
+the earliest registered take of SAO or ALF. What remains is that the set may change one cycle later.
+In ``workload`` and ``core_reset`` this moves ``side_ready`` by one cycle in a few places and changes
+no output beat.
 
 Running
 -------

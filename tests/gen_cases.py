@@ -290,6 +290,22 @@ def case_random(rng):
     return [(picture, ctus, planes)]
 
 
+def case_stale(rng):
+    # Sixteen CTU columns reach the second luma and chroma banks and parameter-line slots. The
+    # second picture is narrower, taller and 8-bit, so a stored row left from the first picture or
+    # from the CTU row above the one that should have written it gives other samples.
+    wide = natural_picture(rng, 1024, 72)
+    tall = natural_picture(rng, 128, 136, bit_depth=8)
+    pictures = []
+    for picture, qp_range in ((wide, (30, 80)), (tall, (20, 64))):
+        ctus = raster(picture, lambda cx, cy: natural_ctu(rng, picture, cx, cy, qp_range=qp_range))
+        for ctu in ctus:
+            ctu.sao = tuple(natural_sao(rng, (0.0, 0.5, 0.5)) for _ in range(3))
+            ctu.alf_enable = (True, True, True)
+        pictures.append((picture, ctus, natural_planes(rng, picture)))
+    return pictures
+
+
 CASES = {
     "workload": (case_workload, 11),
     "pace": (case_pace, 12),
@@ -299,6 +315,7 @@ CASES = {
     "pictures": (case_pictures, 16),
     "bit8": (case_bit8, 17),
     "random": (case_random, 18),
+    "stale": (case_stale, 19),
 }
 
 
