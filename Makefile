@@ -34,6 +34,7 @@ PLACE_SCRIPTS = flow/post_global_place.tcl flow/post_detail_place.tcl flow/densi
 CTS_SCRIPTS = flow/route.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_report.tcl constraints/func.sdc
 
 include tools/tools.mk
+include tools/figures.mk
 include tools/sim.mk
 
 .PHONY: synth unit-cells floorplan place cts global-route route gds final-timing checks timing equivalence \
@@ -150,3 +151,82 @@ reset-unknown:
 	python3 scripts/reset_unknown.py --netlist $(RESULTS)/6_final.v --testbench tb/reset_unknown_tb.sv \
 	  --models $(GATE_MODELS) --work $(SIM_WORK)/reset_unknown --simulator "$(call gate_sim,reset_unknown_tb)" \
 	  $(RESET_UNKNOWN_ARGS)
+
+# PROJECT FIGURES
+# Figures of a routed build that sign-off does not measure. The build that BUILD names is only
+# read, and all that is made from it goes under build/figures.
+FIGURES = build/figures/$(notdir $(BUILD))
+FIGURE_THREADS = 4
+FIGURE_LOGS = LOG_DIR=$(FIGURES)/logs REPORTS_DIR=$(FIGURES)/reports OBJECTS_DIR=$(FIGURES)/objects
+FIGURE_SIM_DIR = $(FIGURES)/sim
+FIGURE_RUNS = workload idle pace
+TYPICAL_LIBS = $(foreach vt,RVT LVT SLVT,\
+  $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+  $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz) \
+  $(KIT_LIB)/fakeram7_256x256.lib
+
+.PHONY: cell-figures power-figures
+
+cell-figures: THREADS = $(FIGURE_THREADS)
+cell-figures: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/figures.tcl flow/clock_report.tcl
+	$(FLOW_SCRIPT)flow/figures.tcl $(FIGURE_LOGS) RUN_LOG_NAME_STEM=cell_figures
+
+# Activity of the three power runs on the routed netlist. Each run takes half an hour or more
+# on one thread, so power-figures is best made with -j 3.
+.PRECIOUS: $(FIGURES)/%.saif $(FIGURES)/power_%.json
+
+$(FIGURE_SIM_DIR)/bench: $(RESULTS)/6_final.v scripts/figures/cell_models.py scripts/figures/activity.sv \
+  tb/crepe_ilf_tb.sv tb/ICGx1_ASAP7_75t_R.sv tb/fakeram7_256x256_model.sv tools/figures.mk
+	mkdir -p $(FIGURE_SIM_DIR)
+	python3 scripts/figures/cell_models.py $(KIT)/verilog/stdcell/asap7sc7p5t_*.v \
+	  --skip ICGx1_ASAP7_75t_R -o $(FIGURES)/cells.v
+	$(FIGURE_SIM_COMPILE) $(FIGURES)/cells.v tb/ICGx1_ASAP7_75t_R.sv tb/fakeram7_256x256_model.sv $< \
+	  scripts/figures/activity.sv tb/crepe_ilf_tb.sv > $(FIGURES)/sim_build.log 2>&1 \
+	  || (tail -20 $(FIGURES)/sim_build.log; exit 1)
+
+$(FIGURES)/%.saif: $(FIGURE_SIM_DIR)/bench
+	$(FIGURE_SIM_DIR)/bench $(FIGURE_SIM_ARGS) +test=$* +period_ns=0.943 +activity=$@ \
+	  > $(FIGURES)/$*.log 2>&1 || (tail -5 $(FIGURES)/$*.log; rm -f $@; exit 1)
+	grep -q "^BENCH PASS" $(FIGURES)/$*.log || (tail -5 $(FIGURES)/$*.log; rm -f $@; exit 1)
+
+# Power at the typical corner, one run at a time
+$(FIGURES)/power_%.json: THREADS = 1
+$(FIGURES)/power_%.json: $(FIGURES)/%.saif $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/figures_power.tcl
+	$(FLOW_SCRIPT)flow/figures_power.tcl $(FIGURE_LOGS) RUN_LOG_NAME_STEM=power_$* SCAN_ENABLE_FREE=0 \
+	  POWER_LIBS="$(TYPICAL_LIBS)" POWER_ACTIVITY=$< POWER_REPORT=$@.part
+	mv $@.part $@
+
+power-figures: THREADS = $(FIGURE_THREADS)
+power-figures: $(foreach run,$(FIGURE_RUNS),$(FIGURES)/power_$(run).json) scripts/figures/power_ratios.py
+	python3 scripts/figures/power_ratios.py --full $(FIGURES)/power_workload.json \
+	  --idle $(FIGURES)/power_idle.json --stream $(FIGURES)/power_pace.json
+
+# SIGN-OFF
+# Rebuilds the block from the RTL to the GDS, runs the project's own checks and the sign-off
+# command. The three power runs go beside the sign-off run, and each step runs even after an
+# earlier one failed. The failures are listed at the end, and the target fails if any step did.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_OUT ?= $(BUILD)/signoff
+SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS = gds final-timing routed-picture scan-shift reset-unknown cell-figures
+
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== make $$step"; \
+	  $(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) $$step || failed="$$failed $$step"; \
+	done; \
+	echo "== make power-figures, beside the sign-off run"; \
+	$(MAKE) --no-print-directory -j 3 BUILD=$(BUILD) power-figures > $(BUILD)/power_figures.log 2>&1 & \
+	power=$$!; \
+	echo "== signoff run"; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	  || failed="$$failed sign-off"; \
+	wait $$power || failed="$$failed power-figures"; \
+	tail -8 $(BUILD)/power_figures.log; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
