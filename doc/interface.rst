@@ -406,7 +406,8 @@ Bit   Name             Meaning
 
 ``busy`` is 1 from the time the first word of a picture header is taken until the last beat of that
 picture has transferred on ``flt_``, and while any beat or side word waits in the input buffers. It is 0
-when every picture taken has been output in full.
+from at most 64 cycles of ``clk`` after every picture taken has been output in full and the input
+buffers are empty.
 
 STALL_COUNT counts the cycles of ``clk`` in which ``flt_valid`` is high and ``flt_ready`` is low.
 CTU_COUNT counts passes whose last beat has transferred on ``flt_``, and PICTURE_COUNT counts pictures

@@ -462,10 +462,18 @@ stage. Every clock gate takes ``scan_en`` on its test enable.
 Clock gating and power
 ----------------------
 
-Clock gates sit at three levels: a root gate for the filter core (closed when the input buffers are
-empty and the pipeline has drained), a gate for each unit and each lane, and a gate for each register
-group that loads rarely (window rows, coefficient banks, parameter records). Only the input registers,
-the root gate's own logic and the synchronizers stay on the free clock. Per-CTU enables are decoded a
+Clock gates sit at three levels: a root gate for the filter core, a gate for each unit and each lane,
+and a gate for each register group that loads rarely (window rows, coefficient banks, parameter
+records). Only the input registers, the root gate's own logic and the synchronizers stay on the free
+clock.
+
+The root gate closes 63 cycles after the last sign of work in the core: a transfer between stages, a
+take of a pass set, a line-buffer request, a step of the parameter record's sequence, SAO's internal
+queues and window, and output data in the pack FIFO. A stage that holds data or a pass set and waits
+for its neighbour does no work, so between the CTUs of a paced stream the core clock stops even
+though the pass set of the next CTU is already presented. Any beat, side word or CTU descriptor that
+can leave the input buffers opens the gate again, and so does clearing ``hold`` over the ring. The
+``busy`` bit of STATUS keeps its own, wider count, which also covers a stage that waits. Per-CTU enables are decoded a
 cycle ahead in the parameter store and registered again beside each group of gates, so no path
 carries an enable across the block and through its decode in one cycle.
 
@@ -510,7 +518,10 @@ between 40% and 58%.
   channels and the gap are reported at every placement and stay under 70%.
 - Signal pins sit on the west (``rec_``, ``side_``), east (``flt_``) and south (ring, clocks, resets,
   scan) edges, on M4 and M6.
-- Power: M1 and M2 rails, sparse M5 and M6 straps that also cross the macros' M4 supply pins, and a
-  mesh on M8 and M9 fed from M9. M7 carries no supply straps.
+- Power: M1 and M2 rails, M5 straps that also cross the macros' M4 supply pins (a 0.12 um VDD and
+  VSS pair every 5.376 um), M6 pairs every 21.6 um that join the M5 straps, and a mesh of 1.6 um
+  straps on M8 and M9 at 21.6 um, fed from M9. M5 reaches M8 through stacks of six rows of cuts,
+  which keep the M6 landing under the 0.64 um that M6 allows across a wire. M7 carries no supply
+  straps.
 - One in three M7 tracks, evenly spread, is blocked for the decoder's DRAM buses. Signals route on M2
   to M7.

@@ -161,18 +161,20 @@ Mutant                                           Outcome
 inverted in the +1 select of the fifth digit     192 and -192 have +1 and -1 as that digit
 ``ilf_dbk_output.sv`` line 508, ``beat == 6'd0`` equivalent, see below
 stuck at 1 in the first-of-pass mark
-``ilf_sao.sv`` line 229, ``!set_loaded`` stuck   timing only in two-state runs, caught by the
+``ilf_sao.sv`` line 230, ``!set_loaded`` stuck   timing only in two-state runs, caught by the
 at 0 in ``new_set``                              four-state runs, see below
-``ilf_param.sv`` line 466, update of the         timing only, see below
+``ilf_param.sv`` line 467, update of the         timing only, see below
 deblocking take flag inverted
+``crepe_ilf.sv`` line 245, bit 4 of the reload   allowed by the interface, see below
+of the STATUS ``busy`` count stuck at 0
 ================================================ =====================================================
 
 The first-of-pass mutant marks every beat of the first luma row of a pass instead of its first beat
 alone. SAO reads the mark only to see a new pass at the CTU position it already holds, and only while
 its stream writer is idle and has released the set. The writer is started for a pass before it can
 take the pass's first beat, and it stays started until the last beat of the Cr plane, because its
-planes follow each other without an idle cycle. A later beat of the first row reaches the head of the SAO input buffer only after the
-writer has taken the first one. No mark other than the first ever meets an idle writer, so the
+planes follow each other without an idle cycle. A later beat of the first row reaches the head of
+the SAO input buffer only after the writer has taken the first one. No mark other than the first ever meets an idle writer, so the
 mutant changes no state. The four-state ``core_reset`` run, whose passes repeat a CTU position across
 a reset, gives the same output beats and ready levels in every cycle with and without it.
 
@@ -196,6 +198,11 @@ stages are idle, and deblocking takes the offered pass one cycle after the offer
 the earliest registered take of SAO or ALF. What remains is that the set may change one cycle later.
 In ``workload`` and ``core_reset`` this moves ``side_ready`` by one cycle in a few places and changes
 no output beat.
+
+The reload mutant makes the ``busy`` bit of STATUS fall 47 cycles after the last sign that a stage
+holds data, instead of 63. The interface lets ``busy`` fall at any time up to 64 cycles of ``clk``
+after the last picture has been output in full, so both lengths are correct, and no check of ours
+can tell them apart without fixing a length that the interface leaves free.
 
 Running
 -------

@@ -186,8 +186,11 @@ module crepe_ilf
   logic [15:0]             stat_picture_count;
 
   logic                    input_pending;
+  logic                    input_wake;
   logic                    param_busy;
+  logic                    param_active;
   logic                    sao_busy;
+  logic                    sao_active;
   logic                    pack_busy;
   logic                    pass_done;
   logic                    flt_ready_q;
@@ -197,28 +200,52 @@ module crepe_ilf
   // ==========================================================================
 
   // No unit reports that its pipeline is empty, so the core counts as drained
-  // after IDLE_CYCLES cycles without a handshake, request or busy flag. That
-  // is longer than any internal step between two visible actions.
+  // after IDLE_CYCLES cycles without a transfer, request or sequencing step.
+  // That is longer than any internal step between two visible actions. A
+  // stage that holds data or a pass set and waits for its neighbour moves
+  // nothing, so waiting alone lets the clock stop, and the transfer that ends
+  // the wait starts it again through input_wake.
   logic       core_activity;
   logic [5:0] idle_count;
   logic       core_running;
   logic       root_enable;
 
-  assign core_activity = in_valid || side_word_valid || pass_valid || param_busy || sao_busy ||
-                         pack_busy || dbk_out_valid || sao_out_valid || alf_out_valid ||
-                         dbk_lb_req || sao_lb_req || alf_lb_req || param_lb_req;
+  assign core_activity = (in_valid && in_ready) || (side_word_valid && side_word_ready) ||
+                         dbk_take || sao_take || alf_take || param_active || sao_active || pack_busy ||
+                         (dbk_out_valid && dbk_out_ready) || (sao_out_valid && sao_out_ready) ||
+                         alf_out_valid || dbk_lb_req || sao_lb_req || alf_lb_req || param_lb_req;
 
   always_ff @(posedge clk) begin
     if (!rst_n_root)
       idle_count <= 6'(IDLE_CYCLES);
-    else if (core_activity || input_pending)
+    else if (core_activity || input_wake)
       idle_count <= 6'(IDLE_CYCLES);
     else if (idle_count != 6'd0)
       idle_count <= idle_count - 6'd1;
   end
 
   assign core_running = idle_count != 6'd0;
-  assign root_enable = core_running || input_pending || cfg_clear_errors || !rst_n_root;
+  assign root_enable = core_running || input_wake || cfg_clear_errors || !rst_n_root;
+
+  // STATUS BUSY
+  // busy covers a picture from its header to its last output beat, also while
+  // the stages wait, so it counts down from the wider set of flags that say a
+  // stage holds data or a pass set.
+  logic       core_holding;
+  logic [5:0] holding_count;
+
+  assign core_holding = in_valid || side_word_valid || pass_valid || param_busy || sao_busy ||
+                        pack_busy || dbk_out_valid || sao_out_valid || alf_out_valid ||
+                        dbk_lb_req || sao_lb_req || alf_lb_req || param_lb_req;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_root)
+      holding_count <= 6'(IDLE_CYCLES);
+    else if (core_holding || input_pending)
+      holding_count <= 6'(IDLE_CYCLES);
+    else if (holding_count != 6'd0)
+      holding_count <= holding_count - 6'd1;
+  end
 
   ilf_clock_gate u_root_gate (
     .clk         (clk),
@@ -261,7 +288,8 @@ module crepe_ilf
     .cfg_clear_errors (cfg_clear_errors),
     .stat_tag_error   (stat_tag_error),
     .stat_side_error  (stat_side_error),
-    .input_pending    (input_pending)
+    .input_pending    (input_pending),
+    .input_wake       (input_wake)
   );
 
   ilf_param u_param (
@@ -296,7 +324,8 @@ module crepe_ilf
     .param_lb_gnt     (param_lb_gnt),
     .param_lb_rvalid  (param_lb_rvalid),
     .param_lb_rdata   (param_lb_rdata),
-    .busy             (param_busy)
+    .busy             (param_busy),
+    .active           (param_active)
   );
 
   ilf_dbk #(.LANES(LANES)) u_dbk (
@@ -360,7 +389,8 @@ module crepe_ilf
     .sao_lb_gnt         (sao_lb_gnt),
     .sao_lb_rvalid      (sao_lb_rvalid),
     .sao_lb_rdata       (sao_lb_rdata),
-    .busy               (sao_busy)
+    .busy               (sao_busy),
+    .active             (sao_active)
   );
 
   ilf_alf #(.LANES(LANES)) u_alf (
@@ -486,7 +516,7 @@ module crepe_ilf
   end
 
   assign stall_event = flt_valid_q && !flt_ready_q;
-  assign stat_busy = root_enable;
+  assign stat_busy = holding_count != 6'd0 || input_pending || cfg_clear_errors || !rst_n_root;
 
   ilf_clock_gate u_gate_counters (
     .clk         (core_clk),

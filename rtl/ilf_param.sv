@@ -44,7 +44,8 @@ module ilf_param
   input  logic [255:0] param_lb_rdata,
   /* verilator lint_on UNUSEDSIGNAL */
 
-  output logic         busy
+  output logic         busy,
+  output logic         active
 );
 
   localparam int COEF_SETS = 18;
@@ -489,5 +490,9 @@ module ilf_param
   end
 
   assign busy = record_state != RECORD_EMPTY || pass_valid;
+
+  // A record that waits for words or for the stages' takes needs no clock
+  assign active = !(record_state inside {RECORD_EMPTY, RECORD_FILL}) &&
+                  !(record_state == RECORD_READY && pass_valid);
 
 endmodule

@@ -42,7 +42,8 @@ module ilf_sao
   input  logic [WORD_BITS-1:0] sao_lb_rdata,
   /* verilator lint_on UNUSEDSIGNAL */
 
-  output logic                 busy
+  output logic                 busy,
+  output logic                 active
 );
 
   localparam int WINDOW = 69;               // positions 0 to 68
@@ -1452,9 +1453,11 @@ module ilf_sao
 
   assign all_released = wr_released && ld_released && cw_released && rd_released;
 
-  assign busy = wr_started || ld_started || cw_started || rd_started || skid_count != '0 ||
-                ldq_valid || cwq_valid || return1_valid || return_valid ||
-                operand_valid || lane_valid || out_valid || output_busy;
+  assign busy = wr_started || ld_started || cw_started || rd_started || active;
+
+  // An agent that has started a plane and waits for rows needs no clock
+  assign active = skid_count != '0 || ldq_valid || cwq_valid || return1_valid || return_valid ||
+                  operand_valid || lane_valid || out_valid || output_busy;
 
   // ==========================================================================
   // ASSERTIONS

@@ -41,7 +41,8 @@ module ilf_unpack
   input  logic        cfg_clear_errors,
   output logic        stat_tag_error,
   output logic        stat_side_error,
-  output logic        input_pending       // a beat or word waits in the input buffers
+  output logic        input_pending,      // a beat or word waits in the input buffers
+  output logic        input_wake          // a beat, word or CTU descriptor can move on
 );
 
   localparam int BUFFER_DEPTH = 4;
@@ -435,6 +436,9 @@ module ilf_unpack
   assign plane_done = row_done && plane_row == 7'd0;
   assign ctu_done = plane_done && expect_plane == 2'd2;
   assign desc_pop = !ctu_active && desc_valid && !cfg_hold;
+
+  // Wakes the root clock gate, also when hold is cleared over the ring
+  assign input_wake = rec_pop | side_pop | desc_pop;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n_local) begin
