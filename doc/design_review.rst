@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and worked only from the
 requirements and the plan. Each row gives the failing case they showed, its severity, the fix taken
 (or the reason for none) and the test or run that covers it. A second set of cases (S1 to S5) came from
-a later reading of the plan. The status column says whether that test has been run on the design and
-with what result.
+a later reading of the plan, and S6 from the first power figures of the routed block. The status column
+says whether that test has been run on the design and with what result.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +142,11 @@ with what result.
        have taken it.
      - bench runs ``corner`` and ``random`` with neighbours that differ
      - passed, bench at 674574d
+   * - S6
+     - In a stream paced to 4K60 the root clock gate stays open while the stages wait for the next
+       CTU, so standard-cell power is 53.5% of full load against the 45% target.
+     - medium
+     - The root gate counts only work (transfers, takes, line-buffer requests, record sequencing) and
+       reopens on any beat, word or descriptor that can move on, also when ``hold`` is cleared.
+     - bench runs ``pace`` and ``rows`` (hold); power figures of the routed block
+     - bench passed at 224b374; power figures in ``runs/signoff_second.rst``

@@ -26,7 +26,7 @@ foreach bterm [$block getBTerms] {
         set master [$inst getMaster]
         if {[$master isBlock]} continue
         if {[$master isSequential]} {
-          dict set port_registers "[$inst getName]/CLK" 1
+          dict set port_registers [string map {\\ ""} "[$inst getName]/CLK"] 1
           continue
         }
         foreach other [$inst getITerms] {
@@ -44,8 +44,11 @@ dict for {corner pins} [::clock_arrival::sinks clk] {
   set worst 0.0
   set worst_pin ""
   set outside 0
+  set matched 0
   dict for {pin latency} $pins {
-    if {![dict exists $port_registers [get_full_name $pin]]} continue
+    # The timer escapes bus brackets in names and the database does not
+    if {![dict exists $port_registers [string map {\\ ""} [get_full_name $pin]]]} continue
+    incr matched
     set gap [expr {abs($latency - $mean)}]
     if {$gap > 30} { incr outside }
     if {$gap > $worst} {
@@ -54,9 +57,9 @@ dict for {corner pins} [::clock_arrival::sinks clk] {
     }
   }
   set latencies [dict values $pins]
-  set line [format "%-5s clk mean %.1f ps, registers %.1f to %.1f ps; port registers %d, worst %.1f ps off the mean (%s), %d over 30 ps" \
+  set line [format "%-5s clk mean %.1f ps, registers %.1f to %.1f ps; port registers %d of %d timed, worst %.1f ps off the mean (%s), %d over 30 ps" \
     $corner $mean [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] \
-    [dict size $port_registers] $worst $worst_pin $outside]
+    $matched [dict size $port_registers] $worst $worst_pin $outside]
   puts $line
   puts $report $line
 }
