@@ -502,6 +502,19 @@ gives a die of about 254 x 254 um. The central band is then about 81 um tall, th
 about 28 um wide and the south gap about 88 um wide, and the placed densities of every region stay
 between 40% and 58%.
 
+The RTL is frozen at 224b374, and with it the outline that the 53% utilization of the trial
+netlist gave:
+
+=========  ===========  ===========  ==========
+Outline    Width (um)   Height (um)  Area (um2)
+=========  ===========  ===========  ==========
+Die        254.016      254.070      64,538
+Core       250.776      250.830      62,902
+=========  ===========  ===========  ==========
+
+The floorplan script still derives the outline from each netlist and prints it beside the frozen
+one. Later RTL changes need a reason from a report, a review or a failing test.
+
 ::
 
    north   L0 | ch | L1  L2 | ch | L3 | ch | L4          luma row, 84 um

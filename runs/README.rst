@@ -24,4 +24,9 @@ Run                                             Commit   Stage                  
 `Routed block <route_first.rst>`_               b4dc2dc  GDS                                  +24.1      0          +8.9       0         0        254.0 x 254.1 um die, 20,650 um2 of cells
 `CI placement <ci_placement.rst>`_              dd5f469  placement                            -7.5       -21.3      -6.4       not run   not run  254.0 x 254.1 um die
 `Whole sign-off <signoff_first.rst>`_           b4dc2dc  sign-off, stopped unfinished         +30.3      0          +8.4       0         not run  254.0 x 254.1 um die, structure and equiv fail
+`Scan test enables <route_second.rst>`_         28e0c9b  GDS (``r2``)                         +27.4      0          +7.8       0         0        254.0 x 254.1 um die
+`Six-row grid stacks <route_second.rst>`_       28e0c9b  GDS (``r3``), grid trial, 3.34%      +16.2      0          +10.0      0         0        254.0 x 254.1 um die
+`M5 pairs at 5.376 um <route_second.rst>`_      4d45da3  GDS (``r4``), drop 1.74%             +11.6      0          +5.5       0         0        254.0 x 254.1 um die, 20,460 um2 of cells
+`Whole sign-off, r4 <signoff_second.rst>`_      d96fe8b  sign-off, SIGNOFF PASS               +15.3      0          +7.1       0         0        254.0 x 254.1 um die, paced stream 53.5%
+`Frozen RTL <signoff_second.rst>`_              0af6eea  GDS and figures, clean checkout      +24.2      0          +6.6       0         0        254.0 x 254.1 um die, paced stream 42.3%
 ==============================================  =======  ===================================  =========  =========  =========  ========  =======  =========================================
