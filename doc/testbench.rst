@@ -138,6 +138,12 @@ The runs cover the design-review findings as follows: R1 ``edges``, R2 ``corner`
 ``core_reset``, S2 ``backpressure``, S3 ``rows`` and ``pictures``, and S4 the order and alignment check
 of every run.
 
+The sign-off command plants one fault of our own (``tests/faults/stale_rows.patch``), a line buffer
+that drops the row writes of the second luma bank below address 180, and expects the bench to fail.
+The four-state runs fail on it with unknown output data, but the bench in Verilator passes it, so
+the faults check fails. Why the two-state runs read correct samples from the dropped rows is not
+known yet, and R8 stays open until a case catches the fault in both simulators.
+
 Figures
 -------
 

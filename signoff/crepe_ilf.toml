@@ -97,3 +97,7 @@ reason = "ring reset, asserted at any time and released through the ring domain'
 
 [power]
 workload = "test=workload"
+
+[[fault]]
+patch = "tests/faults/stale_rows.patch"
+fails = "bench"
