@@ -79,9 +79,8 @@ says whether that test has been run on the design and with what result.
        it is the macro's model for the bench, gate-level runs and sign-off.
      - every bench run on the project's model; the stale case of bench run ``rows``, a 1024 x 72
        picture whose rows reach the second luma and chroma banks, then a 128 x 136 picture
-     - open: the stale case fails when the second luma bank drops its row writes and when the macro
-       model drops row writes from the end of the case's first picture on, but only in the four-state
-       runs; the sign-off faults check plants the first fault, and the bench in Verilator passes it
+     - passed, bench on the RTL at 224b374; the sign-off faults check plants a line buffer whose
+       second luma bank drops its row writes, and the bench fails on it in both simulators
    * - R9
      - The flop budget left out the windows, column buffers and capture registers.
      - medium

@@ -140,9 +140,10 @@ of every run.
 
 The sign-off command plants one fault of our own (``tests/faults/stale_rows.patch``), a line buffer
 that drops the row writes of the second luma bank below address 180, and expects the bench to fail.
-The four-state runs fail on it with unknown output data, but the bench in Verilator passes it, so
-the faults check fails. Why the two-state runs read correct samples from the dropped rows is not
-known yet, and R8 stays open until a case catches the fault in both simulators.
+The wide picture of the stale case has a gentle gradient for this reason. With the steep gradients
+of the other cases most of a 1024-sample row clipped to 0, which is also what the macro model holds
+in Verilator before its first write, so the bench in Verilator passed the fault and only the
+four-state runs failed on it.
 
 Figures
 -------

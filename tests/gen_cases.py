@@ -62,10 +62,10 @@ def pack_ctu_record(ctu):
 
 
 # CONTENT
-def natural_plane(rng, width, height, maximum):
+def natural_plane(rng, width, height, maximum, slope_scale=1.0):
     y, x = np.mgrid[0:height, 0:width].astype(float)
     angle = rng.uniform(0, 2 * np.pi)
-    slope = rng.uniform(0.5, 3.0) * maximum / 1023
+    slope = rng.uniform(0.5, 3.0) * maximum / 1023 * slope_scale
     level = rng.uniform(0.3, 0.7) * maximum
     level = level + slope * (np.cos(angle) * x + np.sin(angle) * y)
     ripple = rng.uniform(0.02, 0.08) * maximum
@@ -82,9 +82,9 @@ def natural_plane(rng, width, height, maximum):
     return np.clip(np.rint(level), 0, maximum).astype(np.int64)
 
 
-def natural_planes(rng, picture):
+def natural_planes(rng, picture, slope_scale=1.0):
     maximum = (1 << picture.bit_depth) - 1
-    return [natural_plane(rng, *m.plane_size(picture, p), maximum) for p in range(3)]
+    return [natural_plane(rng, *m.plane_size(picture, p), maximum, slope_scale) for p in range(3)]
 
 
 # PARAMETERS
@@ -293,16 +293,18 @@ def case_random(rng):
 def case_stale(rng):
     # Sixteen CTU columns reach the second luma and chroma banks and parameter-line slots. The
     # second picture is narrower, taller and 8-bit, so a stored row left from the first picture or
-    # from the CTU row above the one that should have written it gives other samples.
+    # from the CTU row above the one that should have written it gives other samples. The wide
+    # picture's gradient is kept gentle, because a steep one clips most of it to 0, which is also
+    # what an SRAM that starts at zero returns for a row that was never written.
     wide = natural_picture(rng, 1024, 72)
     tall = natural_picture(rng, 128, 136, bit_depth=8)
     pictures = []
-    for picture, qp_range in ((wide, (30, 80)), (tall, (20, 64))):
+    for picture, qp_range, slope_scale in ((wide, (30, 80), 0.2), (tall, (20, 64), 1.0)):
         ctus = raster(picture, lambda cx, cy: natural_ctu(rng, picture, cx, cy, qp_range=qp_range))
         for ctu in ctus:
             ctu.sao = tuple(natural_sao(rng, (0.0, 0.5, 0.5)) for _ in range(3))
             ctu.alf_enable = (True, True, True)
-        pictures.append((picture, ctus, natural_planes(rng, picture)))
+        pictures.append((picture, ctus, natural_planes(rng, picture, slope_scale)))
     return pictures
 
 
