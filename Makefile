@@ -204,6 +204,24 @@ power-figures: $(foreach run,$(FIGURE_RUNS),$(FIGURES)/power_$(run).json) script
 	python3 scripts/figures/power_ratios.py --full $(FIGURES)/power_workload.json \
 	  --idle $(FIGURES)/power_idle.json --stream $(FIGURES)/power_pace.json
 
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty at the slow and fast corner, netlist, SPEF and SDC of the routed block. Each
+# Liberty view is written in a session that loads only its own corner. The views' SDC leaves out
+# the driving cells, which the timing model would otherwise count into every arc of the ports.
+VIEWS = $(BUILD)/views
+
+.PHONY: views
+views: $(RESULTS)/6_final.def $(RESULTS)/6_final.spef flow/views.tcl
+	mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $(RESULTS)/6_final.sdc > $(RESULTS)/6_views.sdc
+	$(FLOW_SCRIPT)flow/views.tcl CORNERS=slow VIEW_DIR=$(abspath $(VIEWS)) RUN_LOG_NAME_STEM=views_slow
+	$(FLOW_SCRIPT)flow/views.tcl CORNERS=fast VIEW_DIR=$(abspath $(VIEWS)) RUN_LOG_NAME_STEM=views_fast
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
+	cp $(RESULTS)/6_views.sdc $(VIEWS)/$(DESIGN).sdc
+	ls -l $(VIEWS)
+
 # SIGN-OFF
 # Rebuilds the block from the RTL to the GDS, runs the project's own checks and the sign-off
 # command. The three power runs go beside the sign-off run, and each step runs even after an
@@ -211,7 +229,7 @@ power-figures: $(foreach run,$(FIGURE_RUNS),$(FIGURES)/power_$(run).json) script
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS = gds final-timing routed-picture scan-shift reset-unknown cell-figures
+SIGNOFF_STEPS = gds final-timing routed-picture views scan-shift reset-unknown cell-figures
 
 .PHONY: signoff
 signoff:
