@@ -29,4 +29,5 @@ Run                                             Commit   Stage                  
 `M5 pairs at 5.376 um <route_second.rst>`_      4d45da3  GDS (``r4``), drop 1.74%             +11.6      0          +5.5       0         0        254.0 x 254.1 um die, 20,460 um2 of cells
 `Whole sign-off, r4 <signoff_second.rst>`_      d96fe8b  sign-off, SIGNOFF PASS               +15.3      0          +7.1       0         0        254.0 x 254.1 um die, paced stream 53.5%
 `Frozen RTL <signoff_second.rst>`_              0af6eea  GDS and figures, clean checkout      +24.2      0          +6.6       0         0        254.0 x 254.1 um die, paced stream 42.3%
+`Whole sign-off, frozen <signoff_second.rst>`_  0af6eea  sign-off, unfinished at landing      +27.8      0          +6.1       0         0        254.0 x 254.1 um die, all ended checks pass
 ==============================================  =======  ===================================  =========  =========  =========  ========  =======  =========================================
