@@ -98,7 +98,7 @@ Sign-off on the frozen RTL
 A whole sign-off run on the same checkout (``signoff run signoff/crepe_ilf.toml -j 4 --record``,
 started at 01:08) had not ended when this record was written. Every check that had ended passed,
 and a run of the drc group alone (``--only drc -j 8``, 1,532 s) passed on the same GDS. Still
-running at this commit: mutants, gatesim and the whole run's own drc, so there is no verdict yet.
+running at this commit: mutants and the whole run's own drc, so there is no verdict yet.
 
 ===========  ======  ============================================================================
 Check        Result  Items and figures
@@ -130,5 +130,5 @@ exceptions   PASS    3 of 3
 drc          PASS    separate run: 136 of 676 windows, no marker beyond the 13 rules that stock
                      blocks break (77,193 markers there)
 mutants      --      still running
-gatesim      --      still running
+gatesim      PASS    24 of 24
 ===========  ======  ============================================================================
