@@ -512,8 +512,10 @@ Die        254.016      254.070      64,538
 Core       250.776      250.830      62,902
 =========  ===========  ===========  ==========
 
-The floorplan script still derives the outline from each netlist and prints it beside the frozen
-one. Later RTL changes need a reason from a report, a review or a failing test.
+The specification's limits carry this outline as a goal: ``die_area_um2`` at most 64,538 um2, the
+die of 254.016 x 254.070 um, which the sign-off command reads from the routed layout. The floorplan
+script still derives the outline from each netlist and prints it beside the frozen one. Later RTL
+changes need a reason from a report, a review or a failing test.
 
 ::
 
