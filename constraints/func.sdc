@@ -79,8 +79,9 @@ set_output_delay {*}$ring -min 0 [get_ports "scan_out\[$ring_chain\]"]
 if {$scan_free} {
   set_input_delay {*}$core -max 283 [get_ports scan_en]
   set_input_delay {*}$core -min 0 [get_ports scan_en]
-  # scan_en changes only around shift, whose clocks run at 10 ns, so its setup paths get ten
-  # core periods. Hold is still checked at the launching edge.
+  # The tester gives no edge of clk for ten core periods after scan_en changes (specification,
+  # Clocks, resets and modes), so its setup paths get ten periods. Hold stays at the launching
+  # edge. The scan shift simulation asserts the rule.
   set_multicycle_path -setup 10 -from [get_ports scan_en]
   set_multicycle_path -hold 9 -from [get_ports scan_en]
 }

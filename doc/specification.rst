@@ -459,6 +459,14 @@ placement, and the ring domain has one chain of its own. The first synthesis gav
 31 chains hold about 1,070 flops each. No chain ends on a synchronizer's first
 stage. Every clock gate takes ``scan_en`` on its test enable.
 
+The tester changes ``scan_en`` at most 283 ps after a rising edge of ``clk`` and gives no further
+rising edge of ``clk`` for ten core periods (9.43 ns) after the change. A shift clock of 10 ns meets
+this when ``scan_en`` changes just after an edge. The layout constraints rest on this rule: the
+paths from ``scan_en`` get ten core periods for setup and keep their hold check at the launching
+edge (a multicycle of 10 for setup and 9 for hold), so ``scan_en`` may take up to about 9 ns to
+reach every scan mux and clock gate. The scan shift simulation asserts the rule at each change of
+``scan_en``.
+
 Clock gating and power
 ----------------------
 

@@ -65,7 +65,7 @@ Results
 
 Setup is at SS and hold at FF, with 5% derates and the SRAMs' typical view derated by 10%.
 Extracted figures come from ``make final-timing``. The drop is the flow's estimate described
-above (``laypnr`` ``analyze_power_grid`` at TT, every pin shape on M9 a source).
+above (the router's power-grid analysis at TT, every pin shape on M9 a source).
 
 ==========  ==============  ==============  =============  ============  ===========  ========
 Build       Setup after     Hold after      Setup,         Hold,         Drop VDD /   Router

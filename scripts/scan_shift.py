@@ -21,6 +21,9 @@ module scan_shift_tb;
 
   logic        clk = 0;
   logic        ring_clk = 0;
+  logic        scan_en = 0;
+  realtime     scan_en_changed = -1.0e6;
+  real         scan_en_wait = 10.0;
   logic [31:0] scan_in = '0;
   wire  [31:0] scan_out;
   integer      vectors;
@@ -30,7 +33,7 @@ module scan_shift_tb;
 
   crepe_ilf dut (
     .clk(clk), .rst_n(1'b1), .ring_clk(ring_clk), .ring_rst_n(1'b1),
-    .scan_en(1'b1), .scan_in(scan_in), .scan_out(scan_out),
+    .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out),
     .rec_valid(1'b0), .rec_ready(), .rec_data('0), .rec_plane('0), .rec_x('0), .rec_y('0),
     .side_valid(1'b0), .side_ready(), .side_data('0),
     .flt_valid(), .flt_ready(1'b1), .flt_data(), .flt_plane(), .flt_x(), .flt_y(),
@@ -39,6 +42,18 @@ module scan_shift_tb;
 
   // FLOP STATES AFTER SHIFT
 {snapshot}
+
+  // SCAN ENABLE RULE
+  // The layout constraints time scan_en with ten core periods to the next edge of clk.
+  localparam realtime SCAN_EN_GAP = 10 * 0.943;
+
+  always @(scan_en)
+    scan_en_changed = $realtime;
+
+  always @(posedge clk)
+    if ($realtime - scan_en_changed < SCAN_EN_GAP)
+      $error("rising edge of clk %0.3f ns after scan_en changed, less than ten core periods",
+             $realtime - scan_en_changed);
 
   // SHIFT
   // Both clocks pulse together. No chain crosses between the domains, so their phase does not
@@ -52,6 +67,10 @@ module scan_shift_tb;
     trace = $fopen(trace_file, "w");
     if (vectors == 0 || trace == 0)
       $fatal(1, "cannot open %s or %s", vector_file, trace_file);
+    void'($value$plusargs("scan_en_wait=%f", scan_en_wait));
+
+    #0.2 scan_en = 1;
+    #(scan_en_wait);
     while ($fscanf(vectors, "%b\\n", vector) == 1) begin
       scan_in = vector;
       #5 clk = 1; ring_clk = 1;
@@ -62,6 +81,11 @@ module scan_shift_tb;
     dump_chains();
     $fwrite(trace, "done %0d\\n", cycles);
     $fclose(trace);
+
+    // One capture edge after the chains are read, so the rule is checked on both changes
+    scan_en = 0;
+    #(scan_en_wait) clk = 1; ring_clk = 1;
+    #5 clk = 0; ring_clk = 0;
     $finish;
   end
 
@@ -167,6 +191,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--chain-count", type=int, default=32)
+    parser.add_argument("--scan-en-wait-ns", type=float, default=10.0,
+                        help="wait after each change of scan_en before the clocks go on (ns)")
     args = parser.parse_args()
 
     try:
@@ -191,7 +217,8 @@ def main():
         print(f"{len(chains)} chains, longest {max(c['length'] for c in chains)} flops, {total} shift cycles, "
               f"{renamed} cells renamed to R")
         log, seconds = simulate(args.simulator, [testbench, netlist] + args.models,
-                                {"vectors": vector_file, "trace": trace_file}, args.work, "scan_shift")
+                                {"vectors": vector_file, "trace": trace_file,
+                                 "scan_en_wait": args.scan_en_wait_ns}, args.work, "scan_shift")
         print(f"simulation took {seconds:.1f} s, log in {log}")
 
         if not os.path.isfile(trace_file):
@@ -228,7 +255,8 @@ def main():
     print(f"FIGURE scan_chains_passing {passing} of {len(chains)}")
     if passing != len(chains):
         fail(f"scan shift: {len(chains) - passing} of {len(chains)} chains fail on {args.netlist}")
-    print(f"PASS scan shift: {len(chains)} chains on {args.netlist}")
+    print(f"PASS scan shift: {len(chains)} chains on {args.netlist}, every rising edge of clk ten core "
+          f"periods or more after a change of scan_en")
 
 
 if __name__ == "__main__":
