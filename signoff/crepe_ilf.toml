@@ -101,3 +101,15 @@ workload = "test=workload"
 [[fault]]
 patch = "tests/faults/stale_rows.patch"
 fails = "bench"
+
+[[rebuilt]]
+committed = "views/crepe_ilf.lef"
+built = "$build/views/crepe_ilf.lef"
+
+[[rebuilt]]
+committed = "views/crepe_ilf_slow.lib"
+built = "$build/views/crepe_ilf_slow.lib"
+
+[[rebuilt]]
+committed = "views/crepe_ilf_fast.lib"
+built = "$build/views/crepe_ilf_fast.lib"
