@@ -238,6 +238,26 @@ views: $(RESULTS)/6_final.def $(RESULTS)/6_final.spef flow/views.tcl scripts/mer
 lef-tracks:
 	python3 scripts/check_lef_tracks.py $(VIEWS)/$(DESIGN).lef --tech $(TECH_LEF) --def $(RESULTS)/6_final.def
 
+# PORT TIMING OF THE VIEWS
+# The Liberty views' port arcs against the routed block's own timing, one corner a session, with
+# the limits that the port budgets leave the block. Run after make views, which writes the views.
+PORTS = $(BUILD)/ports
+
+.PHONY: port-views
+port-views: THREADS = 4
+port-views: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN).sdc \
+  flow/port_timing.tcl scripts/port_views.py
+	mkdir -p $(PORTS)
+	$(FLOW_SCRIPT)flow/port_timing.tcl CORNERS=slow VIEW_DIR=$(abspath $(VIEWS)) \
+	  PORT_TIMING=$(abspath $(PORTS))/port_timing_slow.txt RUN_LOG_NAME_STEM=port_timing_slow
+	$(FLOW_SCRIPT)flow/port_timing.tcl CORNERS=fast VIEW_DIR=$(abspath $(VIEWS)) \
+	  PORT_TIMING=$(abspath $(PORTS))/port_timing_fast.txt RUN_LOG_NAME_STEM=port_timing_fast
+	python3 scripts/port_views.py --signoff signoff/$(DESIGN).toml --sdc $(VIEWS)/$(DESIGN).sdc \
+	  --corner slow $(VIEWS)/$(DESIGN)_slow.lib $(PORTS)/port_timing_slow.txt \
+	  --corner fast $(VIEWS)/$(DESIGN)_fast.lib $(PORTS)/port_timing_fast.txt \
+	  > $(PORTS)/port_views.txt || (cat $(PORTS)/port_views.txt; exit 1)
+	cat $(PORTS)/port_views.txt
+
 # SIGN-OFF
 # Rebuilds the block from the RTL to the GDS, runs the project's own checks and the sign-off
 # command. The three power runs go beside the sign-off run, and each step runs even after an
