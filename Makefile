@@ -38,7 +38,7 @@ include tools/figures.mk
 include tools/sim.mk
 
 .PHONY: synth unit-cells floorplan place cts global-route route gds final-timing checks timing equivalence \
-  early floorplan-check picture routed-picture clean
+  early floorplan-check picture routed-picture density-map clean
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_NETLIST)
@@ -123,13 +123,18 @@ early: $(BUILD)/$(DESIGN)_placed.def
 floorplan-check: $(BUILD)/$(DESIGN)_placed.def
 	python3 scripts/check_floorplan.py $(BUILD)/$(DESIGN)_placed.def
 
+# Pictures need the viewer's drawing, so openroad runs with -gui on an offscreen display.
 picture: $(BUILD)/$(DESIGN)_placed.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(DESIGN)_placed.def PICTURE_PNG=$(BUILD)/$(DESIGN)_placed.png \
-	  openroad -exit flow/picture.tcl
+	  openroad -no_splash -gui -exit flow/picture.tcl
 
 routed-picture: $(BUILD)/$(DESIGN)_final.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/$(DESIGN)_final.png \
-	  openroad -exit flow/picture.tcl
+	  openroad -no_splash -gui -exit flow/picture.tcl
+
+density-map: $(BUILD)/$(DESIGN)_final.def
+	QT_QPA_PLATFORM=offscreen DENSITY_DEF=$< DENSITY_PNG=$(BUILD)/$(DESIGN)_density.png \
+	  openroad -no_splash -gui -exit flow/density_map.tcl
 
 clean:
 	rm -rf $(BUILD)
