@@ -536,11 +536,16 @@ changes need a reason from a report, a review or a failing test.
   on the left edge, M4) facing into channels of about 14 um. Mirrored pairs share a channel.
 - The channels hold the capture and write registers and the bank select, so each macro row delivers
   one 256-bit read bus to the band, routed over the macros on M5 and M7 (the macros block M1 to M4).
-- The pipeline runs west to east along the central band in data-flow order. The south gap between C1
-  and C2 holds the parameter and coefficient stores and the ring slave. Densities of the band, the
-  channels and the gap are reported at every placement and stay under 70%.
-- Signal pins sit on the west (``rec_``, ``side_``), east (``flt_``) and south (ring, clocks, resets,
-  scan) edges, on M4 and M6.
+- The plan runs the pipeline west to east along the central band in data-flow order, with the
+  parameter and coefficient stores and the ring slave in the south gap. No region is fenced, and
+  the timing-driven placer moves units next to the ones they talk to. In the routed block (layout
+  picture in the README) the unpacker and deblocking fill the west half of the band and ALF and the
+  packer its east half, SAO stands in the south gap beside the ring slave, and four fifths of the
+  parameter store's registers sit in the luma channels between L2, L3 and L4, above the ALF lanes.
+  Densities of the band, the channels and the gap are reported at every placement and stay under
+  70%.
+- Signal pins sit on the west (``rec_``, ``side_``) and east (``flt_``) edges on M4 and M6, and on
+  the south edge (ring, clocks, resets, scan) on M5.
 - Power: M1 and M2 rails, M5 straps that also cross the macros' M4 supply pins (a 0.12 um VDD and
   VSS pair every 5.376 um), M6 pairs every 21.6 um that join the M5 straps, and a mesh of 1.6 um
   straps on M8 and M9 at 21.6 um, fed from M9. M5 reaches M8 through stacks of six rows of cuts,
