@@ -105,6 +105,29 @@ $(BUILD)/$(DESIGN)_final.def: $(RESULTS)/6_final.def
 final-timing: $(RESULTS)/6_final.def flow/final_timing.tcl flow/clock_report.tcl
 	$(FLOW_SCRIPT)flow/final_timing.tcl | tee $(REPORTS)/timing_final.txt
 
+# CLOCK TREE AND WORST PATHS OF THE ROUTED BLOCK
+# Each timing session loads one corner, because port delays count from the mean clock arrival of
+# every corner loaded. SIGNOFF_PARASITICS may name a sign-off run's parasitics folder, whose
+# SS.spef and FF.spef then stand in for the flow's own extraction.
+SIGNOFF_PARASITICS ?=
+PATH_TIMING = SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) $(FLOW_SCRIPT)
+
+.PHONY: clock-breakdown worst-paths
+
+clock-breakdown: THREADS = 4
+clock-breakdown: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/clock_breakdown.tcl constraints/func.sdc
+	$(PATH_TIMING)flow/clock_breakdown.tcl CORNERS=slow SCAN_ENABLE_FREE=0 RUN_LOG_NAME_STEM=clock_breakdown
+
+worst-paths: THREADS = 4
+worst-paths: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/worst_paths.tcl constraints/func.sdc \
+  constraints/shift.sdc
+	$(PATH_TIMING)flow/worst_paths.tcl CORNERS=slow TIMING_MODE=func SCAN_ENABLE_FREE=0 \
+	  RUN_LOG_NAME_STEM=worst_paths_func_slow
+	$(PATH_TIMING)flow/worst_paths.tcl CORNERS=fast TIMING_MODE=func SCAN_ENABLE_FREE=0 \
+	  RUN_LOG_NAME_STEM=worst_paths_func_fast
+	$(PATH_TIMING)flow/worst_paths.tcl CORNERS=fast TIMING_MODE=shift SCAN_ENABLE_FREE=0 \
+	  RUN_LOG_NAME_STEM=worst_paths_shift_fast
+
 # CHECKS ON THE PLACED DESIGN
 checks: $(BUILD)/$(DESIGN)_placed.def
 	$(FLOW_SCRIPT)flow/checks.tcl CHECK_STAGE=3_place CHECK_SDC=constraints/func.sdc SCAN_ENABLE_FREE=0
@@ -265,12 +288,15 @@ port-views: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(D
 
 # SIGN-OFF
 # Rebuilds the block from the RTL to the GDS, runs the project's own checks and the sign-off
-# command. The three power runs go beside the sign-off run, and each step runs even after an
-# earlier one failed. The failures are listed at the end, and the target fails if any step did.
+# command, then times the worst paths and the clock tree with the sign-off run's parasitics.
+# The three power runs go beside the sign-off run, and each step runs even after an earlier one
+# failed. The failures are listed at the end, and the target fails if any step did.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS = gds final-timing routed-picture views scan-shift reset-unknown cell-figures
+SIGNOFF_STEPS = gds final-timing routed-picture density-map views lef-tracks port-views scan-shift \
+  reset-unknown cell-figures
+SIGNOFF_AFTER = worst-paths clock-breakdown
 
 .PHONY: signoff
 signoff:
@@ -285,6 +311,11 @@ signoff:
 	echo "== signoff run"; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	  || failed="$$failed sign-off"; \
+	for step in $(SIGNOFF_AFTER); do \
+	  echo "== make $$step, with the sign-off run's parasitics"; \
+	  $(MAKE) --no-print-directory BUILD=$(BUILD) SIGNOFF_PARASITICS=$(abspath $(SIGNOFF_OUT))/parasitics $$step \
+	    || failed="$$failed $$step"; \
+	done; \
 	wait $$power || failed="$$failed power-figures"; \
 	tail -8 $(BUILD)/power_figures.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
