@@ -12,3 +12,7 @@ FIGURE_SIM_COMPILE = $(POPPY) verilate --binary --timing --timescale 1ns/1ps \
 
 # Unknown start values are drawn at random, with a fixed seed.
 FIGURE_SIM_ARGS = +verilator+rand+reset+2 +verilator+seed+1
+
+# STAMPED SETTINGS
+POPPY_VERSION := $(if $(POPPY),$(shell $(POPPY) --version))
+FIGURE_SIM_SETTINGS = $(FIGURE_SIM_COMPILE) $(POPPY_VERSION)

@@ -11,10 +11,19 @@ SYNTHESIZE = DESIGN_TOP=$(DESIGN) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) LANE
 # LAYOUT
 # The kit's flow runs on the router's own binary. Its platform file sets DONT_USE_CELLS
 # itself, so the project's list goes on the command line.
-FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+FLOW_OPTIONS = -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
   WORK_HOME=$(BUILD) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
   SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+FLOW = $(MAKE) --no-print-directory $(FLOW_OPTIONS)
 FLOW_SCRIPT = $(FLOW) run RUN_SCRIPT=
 
 # EQUIVALENCE
 EQUIVALENCE = THREADS=$(THREADS) LANES=$(LANES) tools/equivalence.sh
+
+# STAMPED SETTINGS
+# The stages' input stamps count the command lines and the tools' versions, so that an
+# upgrade reruns the stages that the tool runs.
+GATESYN_VERSION := $(if $(GATESYN),$(shell $(GATESYN) --version))
+LAYPNR_VERSION := $(if $(LAYPNR),$(shell $(LAYPNR) -version))
+SYNTH_SETTINGS = $(SYNTHESIZE) $(GATESYN_VERSION)
+FLOW_SETTINGS = $(FLOW_OPTIONS) $(LAYPNR_VERSION)
