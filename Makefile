@@ -49,7 +49,37 @@ global-route: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 gds: $(BUILD)/$(DESIGN).gds $(BUILD)/$(DESIGN)_final.def
 
-$(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
+# INPUT STAMPS
+# A stage depends on a stamp that holds a hash of its input files and settings, so it reruns
+# when their content changes and not when a new checkout gives them new dates. The hash is
+# compared while the Makefile is read and the stamp rewritten only when it differs, so make -q
+# still tells whether a build is current.
+STAMPS = $(BUILD)/stamps
+
+# $(call stamp,STAMP,FILES,SETTINGS)
+define stamp
+$(1): $(if $(filter $(firstword $(shell scripts/stamp.sh '$(3)' $(2))),$(firstword $(file <$(1)))),,FORCE)
+	@mkdir -p $$(@D)
+	@echo "Recording the inputs of $(notdir $(1))"
+	@scripts/stamp.sh '$(3)' $(2) > $$@.new || { rm -f $$@.new; exit 1; }
+	@mv $$@.new $$@
+endef
+
+FORCE:
+
+# THREADS counts among the settings, because the router's result depends on its thread count.
+$(eval $(call stamp,$(STAMPS)/$(notdir $(SYNTH_DIR)),$(RTL_FILES) constraints/func.sdc tools/synth.tcl,$(SYNTH_SETTINGS)))
+$(eval $(call stamp,$(STAMPS)/1_synth,flow/config.mk constraints/func.sdc,$(FLOW_SETTINGS)))
+$(eval $(call stamp,$(STAMPS)/floorplan,$(FLOORPLAN_SCRIPTS),$(FLOW_SETTINGS)))
+$(eval $(call stamp,$(STAMPS)/place,$(PLACE_SCRIPTS),$(FLOW_SETTINGS)))
+$(eval $(call stamp,$(STAMPS)/placed_def,flow/export.tcl,$(FLOW_SETTINGS)))
+$(eval $(call stamp,$(STAMPS)/cts,$(CTS_SCRIPTS),$(FLOW_SETTINGS)))
+$(eval $(call stamp,$(STAMPS)/grt,flow/post_global_route.tcl,$(FLOW_SETTINGS)))
+$(eval $(call stamp,$(STAMPS)/route,,$(FLOW_SETTINGS)))
+$(eval $(call stamp,$(STAMPS)/finish,flow/pre_final_report.tcl,$(FLOW_SETTINGS)))
+
+# SYNTHESIS AND PLACEMENT
+$(SYNTH_NETLIST): $(STAMPS)/$(notdir $(SYNTH_DIR))
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	python3 scripts/cell_report.py $(SYNTH_NETLIST) $(SLOW_LIBS) | tee $(SYNTH_DIR)/cells.txt
@@ -62,35 +92,35 @@ unit-cells:
 	awk '/^=== /{unit=$$2} /cells$$/ && unit {printf "%-18s %8d cells %10.1f um2\n", unit, $$1, $$2; unit=""}' \
 	  $(BUILD)/units/cell_usage.txt | tee $(BUILD)/units/cells_by_unit.txt
 
-$(RESULTS)/1_synth.odb: $(SYNTH_NETLIST) flow/config.mk
+$(RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(STAMPS)/1_synth
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
 	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS)
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan
 	$(FLOW) do-floorplan
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place
 	$(FLOW) do-place
 
-$(BUILD)/$(DESIGN)_placed.def: $(RESULTS)/3_place.odb flow/export.tcl
+$(BUILD)/$(DESIGN)_placed.def: $(RESULTS)/3_place.odb $(STAMPS)/placed_def
 	$(FLOW_SCRIPT)flow/export.tcl EXPORT_STAGE=3_place EXPORT_DEF=$@ EXPORT_NETLIST=$(BUILD)/$(DESIGN)_placed.v
 
 # CLOCK TREE, ROUTING AND GDS
 # Each stage saves its database, so a change reruns the flow from the stage that it touches.
 # Global routing stops on overflow. Its report (clock_global_route.txt) is judged before the
 # detailed route is started.
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS)
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts
 	$(FLOW) do-cts
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/post_global_route.tcl
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt
 	$(FLOW) do-grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb flow/pre_final_report.tcl
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(STAMPS)/finish
 	$(FLOW) do-finish
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
@@ -206,8 +236,16 @@ cell-figures: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/figures.tcl fl
 # on one thread, so power-figures is best made with -j 3.
 .PRECIOUS: $(FIGURES)/%.saif $(FIGURES)/power_%.json
 
-$(FIGURE_SIM_DIR)/bench: $(RESULTS)/6_final.v scripts/figures/cell_models.py scripts/figures/activity.sv \
-  tb/crepe_ilf_tb.sv tb/ICGx1_ASAP7_75t_R.sv tb/fakeram7_256x256_model.sv tools/figures.mk
+# Stamps of the figures stay beside them, out of the build that is read. The power runs count
+# the flow's settings without its thread count, because they run on one thread.
+FIGURE_STAMPS = $(FIGURES)/stamps
+$(eval $(call stamp,$(FIGURE_STAMPS)/bench,scripts/figures/cell_models.py scripts/figures/activity.sv \
+  tb/crepe_ilf_tb.sv tb/ICGx1_ASAP7_75t_R.sv tb/fakeram7_256x256_model.sv,$(FIGURE_SIM_SETTINGS) $(KIT)))
+$(eval $(call stamp,$(FIGURE_STAMPS)/activity,,$(FIGURE_SIM_ARGS)))
+$(eval $(call stamp,$(FIGURE_STAMPS)/power,flow/figures_power.tcl,\
+  $(TYPICAL_LIBS) $(filter-out NUM_CORES=%,$(FLOW_SETTINGS))))
+
+$(FIGURE_SIM_DIR)/bench: $(RESULTS)/6_final.v $(FIGURE_STAMPS)/bench
 	mkdir -p $(FIGURE_SIM_DIR)
 	python3 scripts/figures/cell_models.py $(KIT)/verilog/stdcell/asap7sc7p5t_*.v \
 	  --skip ICGx1_ASAP7_75t_R -o $(FIGURES)/cells.v
@@ -215,14 +253,14 @@ $(FIGURE_SIM_DIR)/bench: $(RESULTS)/6_final.v scripts/figures/cell_models.py scr
 	  scripts/figures/activity.sv tb/crepe_ilf_tb.sv > $(FIGURES)/sim_build.log 2>&1 \
 	  || (tail -20 $(FIGURES)/sim_build.log; exit 1)
 
-$(FIGURES)/%.saif: $(FIGURE_SIM_DIR)/bench
+$(FIGURES)/%.saif: $(FIGURE_SIM_DIR)/bench $(FIGURE_STAMPS)/activity
 	$(FIGURE_SIM_DIR)/bench $(FIGURE_SIM_ARGS) +test=$* +period_ns=0.943 +activity=$@ \
 	  > $(FIGURES)/$*.log 2>&1 || (tail -5 $(FIGURES)/$*.log; rm -f $@; exit 1)
 	grep -q "^BENCH PASS" $(FIGURES)/$*.log || (tail -5 $(FIGURES)/$*.log; rm -f $@; exit 1)
 
 # Power at the typical corner, one run at a time
 $(FIGURES)/power_%.json: THREADS = 1
-$(FIGURES)/power_%.json: $(FIGURES)/%.saif $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/figures_power.tcl
+$(FIGURES)/power_%.json: $(FIGURES)/%.saif $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(FIGURE_STAMPS)/power
 	$(FLOW_SCRIPT)flow/figures_power.tcl $(FIGURE_LOGS) RUN_LOG_NAME_STEM=power_$* SCAN_ENABLE_FREE=0 \
 	  POWER_LIBS="$(TYPICAL_LIBS)" POWER_ACTIVITY=$< POWER_REPORT=$@.part
 	mv $@.part $@
