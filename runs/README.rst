@@ -30,4 +30,7 @@ Run                                             Commit   Stage                  
 `Whole sign-off, r4 <signoff_second.rst>`_      d96fe8b  sign-off, SIGNOFF PASS               +15.3      0          +7.1       0         0        254.0 x 254.1 um die, paced stream 53.5%
 `Frozen RTL <signoff_second.rst>`_              0af6eea  GDS and figures, clean checkout      +24.2      0          +6.6       0         0        254.0 x 254.1 um die, paced stream 42.3%
 `Whole sign-off, frozen <signoff_second.rst>`_  0af6eea  sign-off, unfinished at landing      +27.8      0          +6.1       0         0        254.0 x 254.1 um die, all ended checks pass
+`Frozen RTL, --record <signoff_third.rst>`_     2286ac0  sign-off, killed for memory          +27.8      0          +6.1       0         not run  64,537.8 um2 die, 17 checks passed
+`Recorded figures <signoff_third.rst>`_         2286ac0  sign-off, 8 groups, --record         +27.8      0          +6.1       0         not run  64,537.8 um2 die, 70.74 mW
+`Release 1.0 <release_1_0.rst>`_                f3c57f7  sign-off --release, SIGNOFF PASS     +27.8      0          +6.1       0         0        64,537.8 um2 die, paced stream 42.3%
 ==============================================  =======  ===================================  =========  =========  =========  ========  =======  =========================================

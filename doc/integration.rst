@@ -1,0 +1,406 @@
+Crepe-ILF integration notes
+===========================
+
+``crepe_ilf`` is the in-loop filter of the 4K set-top decoder, delivered to the chip as one flat hard
+block in ASAP7. It takes reconstructed samples and side information on its west edge, sends filtered
+samples out on its east edge and is configured over the register ring on its south edge. It runs on
+``clk`` (943 ps) and on the ring's own ``ring_clk`` (10 ns, asynchronous), holds nine
+``fakeram7_256x256`` SRAMs as line buffers, and has one supply pair. There is no level below it, so
+its timing is the flat timing. The chip receives the views that ``make views`` writes.
+
+============================== ===================================================================
+View                           Contents
+============================== ===================================================================
+``crepe_ilf.gds``              layout of the routed block
+``crepe_ilf.lef``              abstract: outline, pins, supply straps and obstructions
+``crepe_ilf_slow.lib``         timing model at SS (0.63 V, 100 C)
+``crepe_ilf_fast.lib``         timing model at FF (0.77 V, 0 C)
+``crepe_ilf.v``                routed netlist
+``crepe_ilf.spef``             parasitics of the routed block (the kit has one set of RC rules)
+``crepe_ilf.sdc``              the block's own constraints, without the driving cells
+``crepe_ilf_scan_chains.txt``  order and polarity of the flops in each scan chain
+============================== ===================================================================
+
+The LEF and both Liberty views are also committed in ``views/``, and the sign-off run holds them
+equal to the views that ``make views`` writes from the routed block. ``make lef-tracks`` checks the
+reserved M7 tracks in the LEF and ``make port-views`` checks the Liberty views against the routed
+block, as described below.
+
+The behaviour at the pins is given in the Crepe-ILF interface and the design in the Crepe-ILF
+specification. We take every figure below from the release build, the clean checkout of the release
+commit that ``make signoff`` built and signed off (Release 1.0 record), and from its sign-off run.
+The RTL is that of 224b374 and the flow is deterministic at its pinned thread count, so the builds
+of the frozen RTL before it gave the same layout and the same figures.
+
+Outline and orientation
+-----------------------
+
+The outline is frozen at 254.016 x 254.070 um (64,538 um2) with its origin at the lower left corner,
+and the core is 250.776 x 250.830 um with a margin of 1.62 um on every side. The pins are placed for
+the block to stand unmirrored (R0) on the chip, with its west edge against the reconstruction
+partition, its east edge toward the frame-store writer and its south edge toward the register ring
+and the test controller.
+
+========= ===================================================================================
+Edge      What stands there
+========= ===================================================================================
+North     the luma SRAMs L0 to L4 (y 168.240 to 252.240 um), no pins
+West      ``rec_`` and ``side_`` pins, within the central band (y 85.632 to 168.240 um)
+East      ``flt_`` pins, within the same band
+South     the chroma SRAMs C0, C1 (west) and C2, C3 (east), with ring, clock, reset and scan pins
+          in the gap between C1 and C2 (x 82.120 to 171.828 um)
+========= ===================================================================================
+
+Pins
+----
+
+Pin positions below are centres in block coordinates, read from the DEF of the release build. The
+LEF has the same 289 signal pins at the same places. The pin script derives the positions from the outline and the SRAM positions, which are
+both frozen, so they do not move between builds.
+
+Every west and east pin is a rectangle 0.4 um deep from the die edge, 0.024 um wide on M4 and
+0.032 um wide on M6. Pins alternate between M4 and M6, starting on M4, so every ``valid`` pin and bit
+0 of every bus sit on M4, and every ``ready`` pin and odd bit on M6. The pins are spread evenly
+between 2 um above the chroma SRAMs and 2 um below the luma SRAMs, and each is then moved to the
+nearest track of its layer (M4 at 0.012 + 0.048n um, M6 at 0.016 + 0.064n um), so the gaps vary a
+little around the nominal pitch.
+
+West edge (x = 0.200 um), 134 pins from south to north at a nominal pitch of 0.591 um
+(0.540 to 0.644 um in fact):
+
+=================== ========= ======================= ===================
+Pins                Bits      y of first to last (um) Layer
+=================== ========= ======================= ===================
+``rec_valid``                 87.612                  M4
+``rec_ready``                 88.208                  M6
+``rec_plane``       0, 1      88.812 to 89.424        M4, M6
+``rec_x``           0 to 11   90.012 to 96.528        even M4, odd M6
+``rec_y``           0 to 11   97.068 to 103.568       even M4, odd M6
+``rec_data``        0 to 39   104.172 to 127.248      even M4, odd M6
+``side_valid``                127.836                 M4
+``side_ready``                128.400                 M6
+``side_data``       0 to 63   128.988 to 166.224      even M4, odd M6
+=================== ========= ======================= ===================
+
+East edge (x = 253.816 um), 68 pins from south to north at a nominal pitch of 1.173 um
+(1.132 to 1.220 um in fact):
+
+=================== ========= ======================= ===================
+Pins                Bits      y of first to last (um) Layer
+=================== ========= ======================= ===================
+``flt_valid``                 87.612                  M4
+``flt_ready``                 88.784                  M6
+``flt_plane``       0, 1      89.964 to 91.152        M4, M6
+``flt_x``           0 to 11   92.316 to 105.232       even M4, odd M6
+``flt_y``           0 to 11   106.428 to 119.312      even M4, odd M6
+``flt_data``        0 to 39   120.492 to 166.224      even M4, odd M6
+=================== ========= ======================= ===================
+
+South edge (y = 0.200 um), 87 pins on M5 from west to east. Each is 0.024 um wide and 0.4 um deep
+from the die edge, on an M5 track (0.012 + 0.048n um). The clock and reset pins stand about 2 um
+apart at the middle of the gap, with the ring pins to their west and the scan pins to their east,
+both at a pitch of 0.384 um.
+
+=================== ========= ======================= ==========
+Pins                Bits      x of first to last (um) Pitch (um)
+=================== ========= ======================= ==========
+``ring_in_valid``             115.452                 0.384
+``ring_in_data``    0 to 7    115.836 to 118.524      0.384
+``ring_out_valid``            118.908                 0.384
+``ring_out_data``   0 to 7    119.292 to 121.980      0.384
+``ring_clk``                  123.996
+``ring_rst_n``                125.964
+``clk``                       127.980
+``rst_n``                     129.996
+``scan_en``                   131.964                 0.384
+``scan_in``         0 to 31   132.348 to 144.252      0.384
+``scan_out``        0 to 31   144.636 to 156.540      0.384
+=================== ========= ======================= ==========
+
+If the chip uses the kit's track offsets, its tracks line up with the block's pins and reserved
+tracks when the block's origin lies on a multiple of 0.192 um from the chip's track origin, the least
+common multiple of the 0.048 um pitch of M4 and M5 and the 0.064 um pitch of M6 and M7.
+
+Supply pins and the chip grid
+-----------------------------
+
+``VDD`` and ``VSS`` are the only supply pins, each twelve vertical straps on M9, 1.6 um wide and
+running from y = 1.611 um to 252.459 um. They end 1.611 um inside the north and south edges.
+
+===== ========================== ========== ==========
+Net   Strap centres x (um)       Pitch (um) Straps
+===== ========================== ========== ==========
+VSS   3.620 + 21.6k, to 241.220  21.6       12
+VDD   6.820 + 21.6k, to 244.420  21.6       12
+===== ========================== ========== ==========
+
+Below them the block has M8 straps of the same width and pitch (VSS at y = 3.620 + 21.6k um, VDD at
+6.820 + 21.6k um), M6 and M5 straps and the M1 and M2 rails. The SRAMs' M4 supply pins are reached
+through the M5 straps. No supply pin is on any other layer, and M7 carries no supply strap.
+
+The chip's grid must land on every M9 strap of both nets. The block's IR drop was computed with all
+twelve straps of each net as ideal sources, so a strap left unconnected makes the figure under Static
+IR drop optimistic. The block's own drop adds to the drop of the chip grid up to its M9 pins.
+
+Reserved M7 tracks
+------------------
+
+One M7 track in three is left to the chip's DRAM buses, which cross the block from north to south
+(M7 is vertical). The reserved tracks are those whose index, counted from the die's west edge, is a
+multiple of three.
+
+================================ ======================================
+Item                             Value
+================================ ======================================
+M7 track grid                    x = 0.016 + 0.064n um, 3,969 tracks
+Reserved tracks                  x = 0.016 + 0.192k um, k = 0 to 1,322
+First and last reserved track    0.016 um and 253.840 um
+Pitch of the reserved tracks     0.192 um (3 x the M7 pitch)
+Count                            1,323
+================================ ======================================
+
+In the layout each reserved track carries an obstruction one wire wide (0.032 um) over the full
+height of the die, and the router keeps its usual spacing from it. In the DEF of the release build
+no signal wire and no V6 or V7 via lies on a reserved track, and all 1,130 M7 landings of the supply
+grid stand on the block's own tracks.
+
+The hand-off LEF leaves the reserved tracks free of obstructions over the full height of the block.
+On M7 it obstructs only the block's own M7 metal, which lies on the two tracks between each pair of
+reserved ones, so the M7 obstruction rectangles stand between the reserved tracks and never on them.
+``make lef-tracks`` reads the LEF, takes the M7 track grid from the routed DEF, and checks that a
+corridor of 0.048 um (half a wire width plus the spacing) on each side of every reserved track is
+free of M7 obstructions and pins from the south edge to the north edge. It prints how many of the
+1,323 tracks are free and fails if any is blocked. On the release build's LEF it found all 1,323 free,
+with 13,165 M7 obstruction rectangles, and on the abstract that the writer gives with every
+occupied layer bloated it found none. In the LEF the reserved tracks are the gaps between the M7
+``RECT`` lines of the ``OBS`` section, at the x positions above. A LEF that fails the check must not
+be used.
+
+The M7 cover is exact, so the LEF also leaves short gaps on the block's own tracks where it has no
+metal. The chip's router must keep its M7 to the reserved tracks over the block.
+
+Halos and routing over the block
+--------------------------------
+
+The SRAMs have a halo of 2 um for placement and for the grid inside the block. The halos are not in
+the LEF, and the chip needs none. The flow sets no keep-out outside the die, and the block's own cell
+rows start 1.62 um inside its edge.
+
+The LEF obstructs M1 to M6, M8 and M9 over the whole outline, and on M7 the block's own metal. M8
+and M9 over the block carry its mesh, and the chip routes over the block only on the reserved M7
+tracks, also where the LEF leaves other M7 space open. Signals reach the block only at its pins on
+the west, east and south edges.
+
+Clocks and timing
+-----------------
+
+``clk`` and ``ring_clk`` each enter on their south pin and are buffered inside the block. The chip's
+tree must balance the block's insertion against its own registers at both corners. Insertion to the
+registers in the release build:
+
+============= ====== ========= ========== ========= ============
+Clock         Corner Min (ps)  Mean (ps)  Max (ps)  Registers
+============= ====== ========= ========== ========= ============
+``clk``       SS     378.6     403.3      439.3     33,615
+``clk``       FF     218.6     238.8      262.9     33,615
+``ring_clk``  SS     140.5     142.8      145.1     149
+``ring_clk``  FF     73.1      76.8       79.6      149
+============= ====== ========= ========== ========= ============
+
+These are the sign-off command's own arrivals at the register clock pins, with its extraction.
+The flow's extraction gives ``clk`` 378.8 to 436.6 ps (mean 403.4) at SS and 216.9 to 259.4 ps
+(mean 237.0) at FF (``make cell-figures``).
+
+The SRAMs' clock pins are left out of these figures. They are reached earlier, from 325.0 ps at SS
+and 195.4 ps at FF (final clock report of the same build). The spread of ``clk`` over its registers
+is 60.7 ps at SS and 44.3 ps at FF (57.9 and 42.5 ps with the flow's extraction). These figures assume that each clock pin is driven by a
+``BUFx2_ASAP7_75t_R``, as the constraints assume at every input.
+
+Port budgets count from the mean clock arrival at the block's registers, not from the clock pin, as
+the sign-off command times them. The constraints give every port delay against the register whose
+arrival is nearest the mean at each corner, and the specification (section Timing budget) keeps the
+registers on port paths within 30 ps of that mean. In the release build they are within 20.9 ps at
+SS and 10.6 ps at FF. The neighbours' shares of the cycle, given in the interface (section Ports),
+therefore hold on the chip when the block's mean arrival meets the arrival at the neighbouring
+registers. The chip's tree must bring ``clk`` to the block's pin early by the mean insertion, 403.3 ps
+at SS and 238.8 ps at FF. The same holds for ``ring_clk``, whose budgets are far looser. The outputs
+were timed into 3 fF on ``rec_`` and ``side_`` and 10 fF on every other port, and a longer wire on
+the chip adds to them.
+
+Liberty views against the routed block
+--------------------------------------
+
+The Liberty views carry the insertion in their arcs. They are timing models of the routed block
+with propagated clocks and no source latency, so the chip must not add the block's latency again.
+The SDC in the views is the block's own. Its port delays name registers inside the block as their
+reference, so it serves flat timing of the block with the netlist and the SPEF, not the chip's
+constraints.
+
+``make port-views`` reads the setup and hold arcs at the inputs and the clock-to-output arcs at the
+outputs of both views, and times the same figures on the routed block with its parasitics, one
+corner a session, with every port delay at 0. It fails when an arc and the block differ by more
+than 2 ps or 1%. The table gives the worst arc of each interface in the release build, beside the
+limit that the port budget leaves the block, counted from the mean arrival M (393.7 ps on ``clk``
+and 114.3 ps on ``ring_clk`` at SS, 232.6 and 65.2 ps at FF, with the ports undriven).
+
+=============================  ========================  ==============  ==============  ================
+Interface                      Figure                    SS (ps)         FF (ps)         Limit at SS (ps)
+=============================  ========================  ==============  ==============  ================
+Samples and side information   input setup               -195.2          -140.4          at most 139.3
+in (132 inputs, ``clk``)       input hold                316.6           204.3           at most 385.7
+``rec_ready``, ``side_ready``  clock to output           510.8 to 610.1  290.9 to 339.6  401.7 to 926.7
+Filtered output (67 outputs)   clock to output           488.9 to 664.6  275.2 to 369.3  401.7 to 836.7
+``flt_ready``                  input setup               -87.3           -72.3           at most 49.3
+                               input hold                339.7           206.6           at most 385.7
+Register ring (``ring_clk``)   input setup               -39.9           -28.4           at most 5,355.7
+                               input hold                94.3            58.5            at most 106.3
+                               clock to output           247.3 to 316.0  129.3 to 159.3  122.3 to 5,584.3
+Scan chains (``shift``)        input hold, ``clk``       380.7           229.3           at most 385.7
+                               input hold, ``ring_clk``  105.9           64.0            at most 106.3
+                               clock to output, ``clk``  541.3 to 811.0  301.8 to 460.2  401.7 to 7,363.7
+=============================  ========================  ==============  ==============  ================
+
+Every setup and hold arc agrees with the routed block within 0.05 ps, and every clock-to-output arc
+within 1.4 ps. Three points need care at the chip:
+
+- The writer derates the setup and hold checks but writes the clock-to-output arcs underated. The
+  chip's own 5% derates (0.95 early, 1.05 late) must be applied to them, as the table does. Read raw,
+  they are up to 38 ps optimistic at SS and 22 ps at FF.
+- The views leave out the ports' driving cells. With an ideal edge at the pin, hold at FF exceeds a
+  zero hold budget by 4.8 ps on the ``clk`` scan inputs (worst ``scan_in[2]``), 6.8 ps on the
+  ``ring_clk`` scan input and 1.3 ps on the ring inputs. Sign-off passes these with the
+  ``BUFx2_ASAP7_75t_R`` driving cell that the constraints give every input (``scan_in[2]`` by
+  12.5 ps). The chip must drive these inputs through at least such a cell, or give them 7 ps of
+  hold margin.
+- The model times ``scan_en`` into the ring domain as a clocked setup check of 611 ps at SS, which
+  is tighter than the block's own bound on that path (9.43 ns from the pin, ignoring clock
+  latency). It is pessimistic, not wrong.
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring slave, both active low. Each passes a two-flop
+synchronizer of its domain and is then used synchronously, so the chip may assert either at any time
+but must keep the domain's clock running while it is low. The least pulse is 8 cycles of the domain's
+clock. The constraints bound the path from each reset pin to its synchronizer to one core period and
+check no hold on it.
+
+A reset of one domain alone leaves the other running, as the specification describes in its section
+Clocks, resets and modes.
+
+- During a core reset, ``rec_ready``, ``side_ready`` and ``flt_valid`` are low from the sixth rising
+  edge of ``clk``. The ring goes on passing frames, and the ring slave answers accesses to core
+  registers with the error code and reads of ID normally.
+- During a ring reset, ``ring_out_valid`` is low from the sixth rising edge of ``ring_clk`` and
+  frames that pass the block are lost. The core keeps filtering with the configuration it had.
+
+The first access after release is served. For the ring it is a frame whose first byte is sampled at
+the first rising edge of ``ring_clk`` at which ``ring_rst_n`` is high. For the core it is an access
+to a core register whose first byte arrives after ``rst_n`` has risen. ``rec_ready`` and
+``side_ready`` rise within 8 cycles of ``clk`` after ``rst_n`` rises, and the next side word must
+then start a picture header. The interface gives the rest in its section Resets. On the routed
+netlist of the release build, ``make reset-unknown`` saw every control output known by the fourth
+edge of its clock after assertion and the ready outputs high within 4 edges of ``clk`` after release.
+
+Scan
+----
+
+The block has full scan with mux-D flops, 32 chains in all. ``scan_in[i]`` and ``scan_out[i]`` are
+chain i.
+
+========= ============ ================================================ ==================
+Chains    Clock        Flops (release build)                            End of chain
+========= ============ ================================================ ==================
+0 to 30   ``clk``      1,085 in chains 2, 5, 8, 11, 14, 16, 19, 22, 25, inverter
+                       28 and 30
+0 to 30   ``clk``      1,084 in the other 20 chains                     buffer
+31        ``ring_clk`` 149                                              inverter
+========= ============ ================================================ ==================
+
+The kit's scan flop (SDFH) has only a QN output, so the data is inverted at every stage of a chain.
+A chain of odd length ends in an inverter and one of even length in a buffer, so every chain passes
+data from ``scan_in`` to ``scan_out`` unchanged, delayed by its length. The chain file
+(``scan_chains.txt`` beside the routed layout) lists each chain's flops in order with the polarity
+that each holds. Chains never cross between the two clocks.
+
+``scan_en`` is 1 while shifting and 0 in functional mode. It drives every scan mux and the test
+enable of every clock gate through a buffer tree, so all gated clocks run while it is 1. Both clocks
+shift at 10 ns. ``scan_en`` changes at most 283 ps after a rising edge of ``clk``, and no capture
+edge of ``clk`` may follow within ten core periods (9.43 ns) of the change. A 10 ns shift clock meets
+this when ``scan_en`` changes just after an edge. The layout constraints rest on this rule (a
+multicycle of 10 for setup and 9 for hold on paths from ``scan_en``), and the scan shift simulation
+asserts it at each change. The specification gives the rule in its section Clocks, resets and
+modes.
+
+Loading the longest chain takes 1,085 shift cycles, 10.85 us at 10 ns. On the routed netlist of the
+release build, ``make scan-shift`` shifted all 32 chains with the resets held inactive, and each
+returned its data after exactly its own length. Its one rise and one fall of ``scan_en`` kept the
+rule above.
+
+Register ring
+-------------
+
+The block is one node on the register ring, with node id ``RING_ID`` (see the parameter table in the
+interface's section Ports). Bytes enter on ``ring_in_`` from the previous node and leave on
+``ring_out_`` for the next. The frames, the latency of passing bytes and the block's responses are
+given in the interface, sections Register ring, Passing frames and Accesses to this node, and the
+register map in section Registers. Orders between ring accesses, resets and the core are in section
+Where requests meet.
+
+Static IR drop
+--------------
+
+The sign-off ir check of the release build fed each net at its twelve M9 straps as ideal sources
+and drew the power of the sign-off power check, 70.7 mW at 0.70 V.
+
+===== ================== ============== ======================== =================================
+Net   Worst drop (mV)    Of the supply  Left to the chip grid    Limit for the hierarchy
+===== ================== ============== ======================== =================================
+VDD   6.89               0.98%          14.1 mV (2.02%)          3% (21.0 mV)
+VSS   6.96               0.995%         14.0 mV (2.01%)          3% (21.0 mV)
+===== ================== ============== ======================== =================================
+
+The specification's limit of 3% per rail holds for the block and the chip grid together, so the chip
+grid may drop at most 14.1 mV on VDD and 14.0 mV on VSS between its supply and the block's straps.
+The check is static, and dynamic drop and current density were not judged. The power it drew
+includes 3.0 mW for each SRAM that the sign-off configuration adds to the SRAM's Liberty power, so
+the drop is an estimate.
+
+Power
+-----
+
+The project's power figures give standard-cell power and SRAM power apart, at the typical corner
+(TT) with the parasitics extracted from the routed layout. Each comes from a gate-level run of a bench case on
+the routed netlist. The ratios count standard cells only. The figures below are from
+``make power-figures`` on the release build.
+
+====================================================== ========== ========== ============== ===========
+Figure                                                 Cells (mW) SRAMs (mW) Over full load Limit
+====================================================== ========== ========== ============== ===========
+Full load (``workload``)                               17.62      26.31
+Idle (``idle``)                                        0.864      1.213      4.9%           at most 15%
+4K60 stream with ALF off in half the CTUs (``pace``)   7.460      12.365     42.3%          at most 45%
+====================================================== ========== ========== ============== ===========
+
+The SRAM figures rest on the typical-only SRAM model and are estimates.
+
+What was not checked
+--------------------
+
+- DRC was run on part of the die only. The sign-off drc check drew 136 of the die's 676 windows
+  and found no marker beyond the rules that stock blocks break, which it does not judge. The other
+  540 windows were not checked.
+- The GDS holds no layout for the nine SRAMs, because the kit's ``fakeram7_256x256`` has none. DRC
+  and LVS took them as their LEF pins.
+- The kit has no LVS deck, and the flow's own LVS target fails as installed because the kit's
+  platform names no CDL file. The sign-off lvs check traced the GDS's metal and vias to the cells'
+  pins and passed 7 of 7, with no device extracted.
+- ``fakeram7_256x256`` has one typical Liberty view. The constraints and sign-off derate its delays by
+  10% either way at SS and FF, so every path through an SRAM is an estimate. SRAM power, total power
+  and the IR drop are estimates for the same reason.
+- The kit has one set of RC rules, which serves both corners. It has no antenna rules, so no antenna
+  check ran.
+- Only the shift of the scan chains was simulated. No test pattern was generated, and equivalence was
+  proven with ``scan_en`` at 0.
+- The Liberty views were compared with the routed block at one point of their tables (no slew at the
+  port and the clock pin, the constraints' load), not over the whole table.

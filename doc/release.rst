@@ -1,0 +1,57 @@
+Crepe-ILF release 1.0
+=====================
+
+Release 1.0 is the routed ``crepe_ilf`` block at commit f3c57f7, with the RTL frozen at 224b374 and
+the outline of 254.016 x 254.070 um. A clean checkout of that commit, built from an empty build
+folder by ``make signoff`` with the sign-off command run with ``--release``, gave SIGNOFF PASS, and
+every one of the project's own scripts passed (Release 1.0 record in ``runs/``).
+
+Contents
+--------
+
+==========================================  ==========================================================
+Item                                        Where
+==========================================  ==========================================================
+RTL, one module per file                    ``rtl/``
+Testbench, reference model and test cases   ``tb/``, ``model/``, ``tests/``
+Constraints of ``func`` and ``shift``       ``constraints/``
+Flow scripts and settings                   ``flow/``, ``tools/``, ``Makefile``
+Sign-off configuration and locked limits    ``signoff/``
+LEF and Liberty at SS and FF                ``views/``, rebuilt and compared by every sign-off run
+GDS, netlist, SPEF, SDC, scan chain order   ``make views``, in ``build/flow/views`` (not committed)
+Specification, interface, integration       ``doc/``
+Records of the runs                         ``runs/``
+==========================================  ==========================================================
+
+Listed weaknesses
+-----------------
+
+None of these fails a target or a check. Each is written down so that the chip team can judge it.
+
+- The SRAM has only a typical Liberty view. Timing through the SRAMs is derated by 10% at SS and FF,
+  and SRAM power, total power and the IR drop rest on that view and on the 3 mW for each SRAM that
+  the specification gives, so they are estimates.
+- The sign-off drc check drew 136 of the die's 676 windows. The other windows were not checked. The
+  kit has no LVS deck, so the lvs check traced the GDS's metal and vias to the cells' pins and
+  extracted no device, and it has no antenna rules, so no antenna check ran.
+- Only the shift of the scan chains is simulated. No test patterns were generated, and equivalence
+  is proven with ``scan_en`` at 0.
+- The Liberty views leave out the ports' driving cells. With an ideal edge at the pin, hold at FF
+  exceeds a zero hold budget by up to 6.8 ps on the scan inputs and 1.3 ps on the ring inputs, which
+  sign-off passes with the ``BUFx2_ASAP7_75t_R`` driver that the constraints assume. The chip must
+  drive those inputs through such a cell or keep 7 ps of hold margin (Crepe-ILF integration notes,
+  section Liberty views against the routed block).
+- The views' clock-to-output arcs are written without the 5% derates, which the chip must apply.
+- ``clk`` reaches the registers after 379 to 439 ps at SS, 43% of the period. The chip's tree must
+  balance it. A shorter tree was judged worth about 10 ps of setup and not tried (Sign-off of the
+  frozen RTL, section Clock tree).
+- The worst setup slack is +27.8 ps at SS, in the first stage of the deblocking filters. The worst
+  hold slack is +6.1 ps at FF, on scan hops between flops of different units.
+- Three mutants of the release run's draw survive: the first-of-pass mark stuck at 1 (argued
+  equivalent), the pass-set take of SAO after a reset (timing only in two-state runs, caught by the
+  four-state runs) and the reload of the STATUS ``busy`` count (allowed by the interface). Each is
+  argued in the Crepe-ILF testbench, section Mutant draw. The draw caught 27 of 30 (90%, at least
+  85%).
+- The placer put SAO in the south gap and most of the parameter store in the luma channels, where
+  the plan had SAO in the band and the stores in the gap. The densities and timing of the routed
+  block are as recorded; the plan's placement was not enforced.
