@@ -162,6 +162,32 @@ dict for {corner pins} [::clock_arrival::sinks clk] {
     $corner [llength $port_latencies] [dict size $port_pins] [expr {$port_high - $port_low}] $port_off]
 }
 
+# PORT CELLS OUTSIDE THE MEAN
+# The clock report counts every sequential cell within six cells of a data port and times those
+# that are sinks of the tree. The others must be clock gates, whose enables the ports reach. A
+# register among them would escape the check against the mean arrival, so it fails.
+set sinks {}
+dict for {corner pins} [::clock_arrival::sinks clk] {
+  foreach {pin latency} $pins { dict set sinks [string map {\\ {}} [get_full_name $pin]] 1 }
+}
+set gates {}
+foreach name [lsort -dictionary [dict keys $port_pins]] {
+  if {[dict exists $sinks $name]} continue
+  set inst [$block findInst [string range $name 0 [string last / $name]-1]]
+  if {$inst eq "NULL"} {
+    lappend failures "port cell $name is not in the database"
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {![string match ICG* $master]} {
+    lappend failures "port register $name ($master) is not timed against the mean arrival"
+    continue
+  }
+  lappend gates "[$inst getName] ($master)"
+}
+puts [format "FIGURE port_gates %d, clock gates that no check against the mean needs: %s" [llength $gates] \
+  [join $gates ", "]]
+
 foreach failure $failures { puts "FAIL $failure" }
 if {[llength $failures]} { exit 1 }
 puts "PASS cell figures"

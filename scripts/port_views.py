@@ -333,7 +333,7 @@ def table(headers, rows):
     return "\n".join(lines + [rule])
 
 
-def compare(corner_name, lib_path, timing_path, loads, derates, entries, problems):
+def compare(corner_name, lib_path, timing_path, loads, derates, entries, problems, least_hold_room=None):
     directions, liberty = liberty_figures(lib_path, loads, derates)
     corner, means, layout_directions, layout = layout_figures(timing_path)
     if corner != corner_name:
@@ -401,6 +401,9 @@ def compare(corner_name, lib_path, timing_path, loads, derates, entries, problem
             shown = f"{budget[0 if check in ('hold', 'min') else 1]:.0f}"
             bound = f"{sign} {value:.1f}"
             room = f"{(value - model) if sign == '<=' else (model - value):.1f}"
+            if least_hold_room is not None and check == "hold" and value - model < least_hold_room:
+                problems.append(f"{corner}: {name} {clock} input hold has {value - model:.1f} ps of room, "
+                                f"less than {least_hold_room:.1f} ps")
         body.append([name, row["mode"], direction, FIGURE_NAMES[check], clock, len(row["ports"]), f"{model:.1f}",
                      f"{extracted:.1f}", f"{model - extracted:+.1f}", shown, bound, room])
 
@@ -425,6 +428,8 @@ def main():
     parser.add_argument("--signoff", required=True, help="sign-off configuration with the port budgets")
     parser.add_argument("--sdc", required=True, help="the views' SDC, for the output loads")
     parser.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "LIBERTY", "TIMING"))
+    parser.add_argument("--least-hold-room", type=float, metavar="PS",
+                        help="fail where an input's hold arc leaves less room than this under its limit")
     options = parser.parse_args()
 
     problems = []
@@ -451,9 +456,11 @@ def main():
         print("Block-side limits, with P the period, U the uncertainty, D the neighbour's budget (max or min) and "
               "M the mean clock arrival: setup <= P - U - Dmax - M, hold <= M + Dmin - U, "
               "late clock to output <= P - U - Dmax + M, early clock to output >= M + U - Dmin.")
+        if options.least_hold_room is not None:
+            print(f"Every input's hold arc must leave at least {options.least_hold_room:.1f} ps of room under its limit.")
         print()
         for name, lib_path, timing_path in options.corner:
-            compare(name, lib_path, timing_path, loads, derates, entries, problems)
+            compare(name, lib_path, timing_path, loads, derates, entries, problems, options.least_hold_room)
     except (OSError, Unreadable, tomllib.TOMLDecodeError, KeyError) as error:
         problems.append(f"cannot compare: {error}")
 
