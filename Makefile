@@ -1,7 +1,21 @@
 DESIGN = crepe_ilf
+
+# A pipe fails when any command in it fails, so that a report through tee can't hide a crash.
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
 LANES ?= 2
 THREADS ?= 8
-BUILD ?= build/flow
+
+# BUILDS
+# ECO=1 selects the build of the ECO, which starts from a copy of the routed database in
+# BASE_BUILD. Every target after the GDS then reads the ECO's build.
+ECO ?=
+BASE_BUILD ?= build/flow
+ECO_BUILD ?= build/eco
+ifeq ($(ECO),1)
+BUILD ?= $(ECO_BUILD)
+endif
+BUILD ?= $(BASE_BUILD)
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 # KIT
@@ -92,6 +106,7 @@ unit-cells:
 	awk '/^=== /{unit=$$2} /cells$$/ && unit {printf "%-18s %8d cells %10.1f um2\n", unit, $$1, $$2; unit=""}' \
 	  $(BUILD)/units/cell_usage.txt | tee $(BUILD)/units/cells_by_unit.txt
 
+ifneq ($(ECO),1)
 $(RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(STAMPS)/1_synth
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
@@ -125,6 +140,37 @@ $(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(STAMPS)/finish
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 	$(FLOW) do-gds
+
+else
+# ECO 1.1
+# The ECO reads a copy of the routed 1.0 database, edits it, routes the nets that it touched and
+# saves the result as the fill stage of its own build. The flow's report and GDS steps then
+# write the final database, the SPEF and the GDS. Its stamp takes in the stamps of the 1.0 stages,
+# so that any change to them reruns the ECO.
+BASE_RESULTS = $(BASE_BUILD)/results/asap7/$(DESIGN)/base
+ECO_START = $(BUILD)/start
+# The ECO's views must time every input undriven with 5 ps of hold to spare.
+PORT_VIEW_ARGS = --least-hold-room 5
+ECO_SETTINGS = ECO_HOLD_ROOM=10 ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_CELLS_MAX=3 ECO_SETUP_BELOW=60 \
+  ECO_HOLD_FLOOR=10
+$(eval $(call stamp,$(STAMPS)/eco,flow/eco.tcl constraints/func.sdc flow/pre_final_report.tcl \
+  $(sort $(wildcard $(BASE_BUILD)/stamps/*)),$(FLOW_SETTINGS) $(ECO_SETTINGS)))
+
+$(RESULTS)/6_1_fill.odb: $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.spef $(STAMPS)/eco
+	mkdir -p $(ECO_START) $(RESULTS) $(REPORTS) $(BUILD)/logs/asap7/$(DESIGN)/base
+	cp $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.spef $(BASE_RESULTS)/6_final.sdc \
+	  $(BASE_RESULTS)/6_final.def $(ECO_START)
+	cp $(BASE_RESULTS)/scan_chains.txt $(RESULTS)
+	$(FLOW_SCRIPT)flow/eco.tcl ECO_START=$(abspath $(ECO_START)) $(ECO_SETTINGS) RUN_LOG_NAME_STEM=eco
+
+$(RESULTS)/6_final.def: $(RESULTS)/6_1_fill.odb
+	$(FLOW) do-6_report
+	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(FLOW) do-gds
+
+endif
 
 $(BUILD)/$(DESIGN).gds: $(RESULTS)/6_final.gds
 	cp $< $@
@@ -320,41 +366,68 @@ port-views: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(D
 	  PORT_TIMING=$(abspath $(PORTS))/port_timing_fast.txt RUN_LOG_NAME_STEM=port_timing_fast
 	python3 scripts/port_views.py --signoff signoff/$(DESIGN).toml --sdc $(VIEWS)/$(DESIGN).sdc \
 	  --corner slow $(VIEWS)/$(DESIGN)_slow.lib $(PORTS)/port_timing_slow.txt \
-	  --corner fast $(VIEWS)/$(DESIGN)_fast.lib $(PORTS)/port_timing_fast.txt \
+	  --corner fast $(VIEWS)/$(DESIGN)_fast.lib $(PORTS)/port_timing_fast.txt $(PORT_VIEW_ARGS) \
 	  > $(PORTS)/port_views.txt || (cat $(PORTS)/port_views.txt; exit 1)
 	cat $(PORTS)/port_views.txt
 
+# RELEASE 1.0 AND THE ECO
+# The ECO of release 1.1 starts from the routed database of release 1.0, so that database must
+# come out of the 1.0 scripts unchanged. make eco rebuilds it, compares its DEF, without the
+# writer's comment line, with the digest of the 1.0 build, and runs the ECO only if they agree.
+BASE_DIGEST = eco/base_layout.sha256
+
+.PHONY: eco base-digest
+base-digest:
+	$(MAKE) --no-print-directory ECO= BUILD=$(BASE_BUILD) THREADS=$(THREADS) gds
+	@grep -v '^#' $(BASE_BUILD)/$(DESIGN)_final.def | sha256sum | cut -d' ' -f1 > $(BASE_BUILD)/base_digest.txt
+	@echo "routed layout of $(BASE_BUILD): $$(cat $(BASE_BUILD)/base_digest.txt)"
+	@grep -v '^#' $(BASE_DIGEST) | cmp -s - $(BASE_BUILD)/base_digest.txt \
+	  || { echo "base-digest: FAIL, the routed layout is not the one of release 1.0 ($(BASE_DIGEST))"; exit 1; }
+	@echo "base-digest: PASS, the routed layout is the one of release 1.0"
+
+eco: base-digest
+	$(MAKE) --no-print-directory ECO=1 BUILD=$(ECO_BUILD) THREADS=$(THREADS) gds
+
 # SIGN-OFF
-# Rebuilds the block from the RTL to the GDS, runs the project's own checks and the sign-off
-# command, then times the worst paths and the clock tree with the sign-off run's parasitics.
-# The three power runs go beside the sign-off run, and each step runs even after an earlier one
-# failed. The failures are listed at the end, and the target fails if any step did.
+# make signoff rebuilds release 1.0 from the RTL to the GDS, checks its digest, runs the ECO and
+# signs off the ECO's build. make signoff-1.0 signs off the 1.0 build with its own configuration.
+# Each runs the project's own checks and the sign-off command, then times the worst paths and
+# the clock tree with the sign-off run's parasitics. The three power runs go beside the sign-off
+# run, and each step runs even after an earlier one failed. The failures are listed at the end,
+# and the target fails if any step did.
 SIGNOFF_JOBS ?= 4
-SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS = gds final-timing routed-picture density-map views lef-tracks port-views scan-shift \
   reset-unknown cell-figures
 SIGNOFF_AFTER = worst-paths clock-breakdown
 
-.PHONY: signoff
-signoff:
+# $(call run_signoff,FIRST_STEPS,MAKE_VARIABLES,CONFIGURATION,BUILD)
+define run_signoff
 	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(1) $(SIGNOFF_STEPS); do \
 	  echo "== make $$step"; \
-	  $(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) $$step || failed="$$failed $$step"; \
+	  $(MAKE) --no-print-directory $(2) THREADS=$(THREADS) $$step || failed="$$failed $$step"; \
 	done; \
 	echo "== make power-figures, beside the sign-off run"; \
-	$(MAKE) --no-print-directory -j 3 BUILD=$(BUILD) power-figures > $(BUILD)/power_figures.log 2>&1 & \
+	$(MAKE) --no-print-directory -j 3 $(2) power-figures > $(4)/power_figures.log 2>&1 & \
 	power=$$!; \
-	echo "== signoff run"; \
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	echo "== signoff run $(3)"; \
+	signoff run $(3) -D build=$(4) -j $(SIGNOFF_JOBS) --out $(4)/signoff $(SIGNOFF_FLAGS) \
 	  || failed="$$failed sign-off"; \
 	for step in $(SIGNOFF_AFTER); do \
 	  echo "== make $$step, with the sign-off run's parasitics"; \
-	  $(MAKE) --no-print-directory BUILD=$(BUILD) SIGNOFF_PARASITICS=$(abspath $(SIGNOFF_OUT))/parasitics $$step \
+	  $(MAKE) --no-print-directory $(2) SIGNOFF_PARASITICS=$(abspath $(4))/signoff/parasitics $$step \
 	    || failed="$$failed $$step"; \
 	done; \
 	wait $$power || failed="$$failed power-figures"; \
-	tail -8 $(BUILD)/power_figures.log; \
+	tail -8 $(4)/power_figures.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
+endef
+
+.PHONY: signoff signoff-1.0
+signoff:
+	$(call run_signoff,eco,ECO=1 BUILD=$(ECO_BUILD),signoff/$(DESIGN)_eco.toml,$(ECO_BUILD))
+
+signoff-1.0:
+	$(call run_signoff,,ECO= BUILD=$(BASE_BUILD),signoff/$(DESIGN).toml,$(BASE_BUILD))
