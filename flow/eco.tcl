@@ -125,7 +125,7 @@ foreach name $inputs {
 # A new cell takes the sites of fill cells, never those of a placed cell. The nearest run of
 # adjacent fill cells in one row that is wide enough is removed and the cell placed at its
 # start, with the row's orientation. filler_placement fills what is left over afterwards. The
-# removed fill cells are listed in the report, because sign-off counts them as removed.
+# removed fill cells are listed in the report.
 set fill_masters $::env(FILL_CELLS)
 set fill_rows {}
 foreach inst [$block getInsts] {

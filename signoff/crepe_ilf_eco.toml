@@ -105,16 +105,7 @@ fails = "bench"
 [frozen]
 start = "$build/start/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
-# The ECO removes these fill cells to place its hold buffers on their sites (the ECO's report
-# lists them), and refills what is left of the gaps with fill cells of new names.
-except = [
-  "FILLER_0_1772", "FILLER_0_2080", "FILLER_0_2097", "FILLER_0_2122", "FILLER_0_2153",
-  "FILLER_0_2796", "FILLER_142_2693", "FILLER_163_2918", "FILLER_1_2087", "FILLER_1_2105",
-  "FILLER_1_2119", "FILLER_1_2133", "FILLER_1_2137", "FILLER_1_2145", "FILLER_1_2159",
-  "FILLER_23_3035", "FILLER_2_2107", "FILLER_34_1803", "FILLER_37_1824", "FILLER_37_1828",
-  "FILLER_7_2785", "FILLER_94_2935", "FILLER_95_2961",
-]
-reason = "release 1.1 is an ECO on the routed database of release 1.0: hold buffers at the inputs take the sites of the fill cells listed, and cells of the setup-critical cones are swapped to faster threshold flavours in place"
+reason = "release 1.1 is an ECO on the routed database of release 1.0: hold buffers at the inputs take the sites of fill cells, and cells of the setup-critical cones are swapped to faster threshold flavours in place"
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"
