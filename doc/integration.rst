@@ -6,7 +6,8 @@ block in ASAP7. It takes reconstructed samples and side information on its west 
 samples out on its east edge and is configured over the register ring on its south edge. It runs on
 ``clk`` (943 ps) and on the ring's own ``ring_clk`` (10 ns, asynchronous), holds nine
 ``fakeram7_256x256`` SRAMs as line buffers, and has one supply pair. There is no level below it, so
-its timing is the flat timing. The chip receives the views that ``make views`` writes.
+its timing is the flat timing. The chip receives the views of release 1.1, which
+``make ECO=1 views`` writes from the ECO's build into ``build/eco/views``.
 
 ============================== ===================================================================
 View                           Contents
@@ -21,16 +22,19 @@ View                           Contents
 ``crepe_ilf_scan_chains.txt``  order and polarity of the flops in each scan chain
 ============================== ===================================================================
 
-The LEF and both Liberty views are also committed in ``views/``, and the sign-off run holds them
-equal to the views that ``make views`` writes from the routed block. ``make lef-tracks`` checks the
-reserved M7 tracks in the LEF and ``make port-views`` checks the Liberty views against the routed
-block, as described below.
+The LEF and both Liberty views are also committed in ``views/`` (``crepe_ilf_eco.lef``,
+``crepe_ilf_eco_slow.lib`` and ``crepe_ilf_eco_fast.lib``; the files without ``_eco`` are those of
+release 1.0), and the sign-off run holds them equal to the views that the build writes.
+``make lef-tracks`` checks the reserved M7 tracks in the LEF and ``make port-views`` checks the
+Liberty views against the routed block, as described below.
 
 The behaviour at the pins is given in the Crepe-ILF interface and the design in the Crepe-ILF
-specification. We take every figure below from the release build, the clean checkout of the release
-commit that ``make signoff`` built and signed off (Release 1.0 record), and from its sign-off run.
-The RTL is that of 224b374 and the flow is deterministic at its pinned thread count, so the builds
-of the frozen RTL before it gave the same layout and the same figures.
+specification. Release 1.1 is release 1.0 with one ECO on its routed database (ECO 1.1 record): 21
+buffers beside the scan and ring pins and 738 cells swapped to a faster threshold flavour in place,
+with the outline, pins, clock tree and the placement of every 1.0 cell unchanged. The Liberty views,
+timing and power below are those of the 1.1 build. The outline, pins, supplies and reserved tracks
+are the same in both releases, and their figures come from the release build of 1.0 (Release 1.0
+record). The RTL is that of 224b374 and the flow is deterministic at its pinned thread count.
 
 Outline and orientation
 -----------------------
@@ -54,7 +58,7 @@ South     the chroma SRAMs C0, C1 (west) and C2, C3 (east), with ring, clock, re
 Pins
 ----
 
-Pin positions below are centres in block coordinates, read from the DEF of the release build. The
+Pin positions below are centres in block coordinates, read from the DEF of the 1.0 release build. The
 LEF has the same 289 signal pins at the same places. The pin script derives the positions from the outline and the SRAM positions, which are
 both frozen, so they do not move between builds.
 
@@ -160,7 +164,7 @@ Count                            1,323
 ================================ ======================================
 
 In the layout each reserved track carries an obstruction one wire wide (0.032 um) over the full
-height of the die, and the router keeps its usual spacing from it. In the DEF of the release build
+height of the die, and the router keeps its usual spacing from it. In the DEF of the 1.0 release build
 no signal wire and no V6 or V7 via lies on a reserved track, and all 1,130 M7 landings of the supply
 grid stand on the block's own tracks.
 
@@ -170,8 +174,8 @@ reserved ones, so the M7 obstruction rectangles stand between the reserved track
 ``make lef-tracks`` reads the LEF, takes the M7 track grid from the routed DEF, and checks that a
 corridor of 0.048 um (half a wire width plus the spacing) on each side of every reserved track is
 free of M7 obstructions and pins from the south edge to the north edge. It prints how many of the
-1,323 tracks are free and fails if any is blocked. On the release build's LEF it found all 1,323 free,
-with 13,165 M7 obstruction rectangles, and on the abstract that the writer gives with every
+1,323 tracks are free and fails if any is blocked. On the LEF of release 1.1 it found all 1,323
+free, with 13,164 M7 obstruction rectangles (13,165 in release 1.0), and on the abstract that the writer gives with every
 occupied layer bloated it found none. In the LEF the reserved tracks are the gaps between the M7
 ``RECT`` lines of the ``OBS`` section, at the x positions above. A LEF that fails the check must not
 be used.
@@ -239,7 +243,8 @@ constraints.
 ``make port-views`` reads the setup and hold arcs at the inputs and the clock-to-output arcs at the
 outputs of both views, and times the same figures on the routed block with its parasitics, one
 corner a session, with every port delay at 0. It fails when an arc and the block differ by more
-than 2 ps or 1%. The table gives the worst arc of each interface in the release build, beside the
+than 2 ps or 1%, and on the ECO's build also when an input's hold arc leaves less than 5 ps under
+its limit. The table gives the worst arc of each interface in the views of release 1.1, beside the
 limit that the port budget leaves the block, counted from the mean arrival M (393.7 ps on ``clk``
 and 114.3 ps on ``ring_clk`` at SS, 232.6 and 65.2 ps at FF, with the ports undriven).
 
@@ -252,26 +257,28 @@ in (132 inputs, ``clk``)       input hold                316.6           204.3  
 Filtered output (67 outputs)   clock to output           488.9 to 664.6  275.2 to 369.3  401.7 to 836.7
 ``flt_ready``                  input setup               -87.3           -72.3           at most 49.3
                                input hold                339.7           206.6           at most 385.7
-Register ring (``ring_clk``)   input setup               -39.9           -28.4           at most 5,355.7
-                               input hold                94.3            58.5            at most 106.3
-                               clock to output           247.3 to 316.0  129.3 to 159.3  122.3 to 5,584.3
-Scan chains (``shift``)        input hold, ``clk``       380.7           229.3           at most 385.7
-                               input hold, ``ring_clk``  105.9           64.0            at most 106.3
+Register ring (``ring_clk``)   input setup               11.3            -4.8            at most 5,355.7
+                               input hold                68.8            46.6            at most 106.3
+                               clock to output           247.2 to 317.0  129.3 to 159.7  122.3 to 5,584.3
+Scan chains (``shift``)        input hold, ``clk``       358.9           213.7           at most 385.7
+                               input hold, ``ring_clk``  54.4            40.2            at most 106.3
                                clock to output, ``clk``  541.3 to 811.0  301.8 to 460.2  401.7 to 7,363.7
 =============================  ========================  ==============  ==============  ================
 
-Every setup and hold arc agrees with the routed block within 0.05 ps, and every clock-to-output arc
-within 1.4 ps. Three points need care at the chip:
+The limits at FF are lower by the difference of the mean arrivals (at most 224.6 ps for input hold
+on ``clk`` and 57.2 ps on ``ring_clk``). Every setup and hold arc agrees with the routed block within
+0.05 ps, and every clock-to-output arc within 1.4 ps. Three points need care at the chip:
 
 - The writer derates the setup and hold checks but writes the clock-to-output arcs underated. The
   chip's own 5% derates (0.95 early, 1.05 late) must be applied to them, as the table does. Read raw,
   they are up to 38 ps optimistic at SS and 22 ps at FF.
-- The views leave out the ports' driving cells. With an ideal edge at the pin, hold at FF exceeds a
-  zero hold budget by 4.8 ps on the ``clk`` scan inputs (worst ``scan_in[2]``), 6.8 ps on the
-  ``ring_clk`` scan input and 1.3 ps on the ring inputs. Sign-off passes these with the
-  ``BUFx2_ASAP7_75t_R`` driving cell that the constraints give every input (``scan_in[2]`` by
-  12.5 ps). The chip must drive these inputs through at least such a cell, or give them 7 ps of
-  hold margin.
+- The views leave out the ports' driving cells, and every input meets a zero hold budget with the
+  port undriven. The least room under the limit is 10.6 ps at FF on the ring inputs, 10.9 ps on the
+  ``clk`` scan inputs and 17.0 ps on the ``ring_clk`` scan input, and 26.8 ps at SS. The chip needs
+  no driver on these inputs. ``scan_en`` meets a zero hold budget with 51 ps to spare at FF, and the
+  resets have no hold check. In release 1.0 the scan and ring inputs missed that budget by up to
+  6.8 ps at FF and needed a ``BUFx2_ASAP7_75t_R``-like driver; the ECO of release 1.1 put that delay
+  inside the block, in ``BUFx2_ASAP7_75t_R`` cells between those ports and their port buffers.
 - The model times ``scan_en`` into the ring domain as a clocked setup check of 611 ps at SS, which
   is tighter than the block's own bound on that path (9.43 ns from the pin, ignoring clock
   latency). It is pessimistic, not wrong.

@@ -1,5 +1,61 @@
-Crepe-ILF release 1.0
-=====================
+Crepe-ILF releases
+==================
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one ECO on its routed database (ECO 1.1 record in ``runs/``). The RTL,
+the constraints and the 1.0 flow scripts are those of release 1.0, so ``make`` still rebuilds the 1.0
+database, and ``make eco`` checks the digest of that database before it runs ``flow/eco.tcl`` on a
+copy. The ECO adds 21 ``BUFx2_ASAP7_75t_R`` cells between the scan and ring inputs and their port
+buffers, so that every input meets a zero hold budget with the port undriven, and moves the 738
+cells of the setup-critical cones one threshold flavour faster in place. The outline, pins, clock
+tree, placement of every 1.0 cell and the logic are those of release 1.0, as sign-off's frozen check
+holds them.
+
+Its release run, ``make signoff`` from a clean checkout with the sign-off command run with
+``--release`` on the ECO's configuration, is recorded in the ECO 1.1 record in ``runs/``.
+
+Contents
+~~~~~~~~
+
+Release 1.1 contains everything that release 1.0 does, and in addition:
+
+==========================================  ==========================================================
+Item                                        Where
+==========================================  ==========================================================
+ECO script and its make target              ``flow/eco.tcl``, ``make eco``
+Digest of the routed 1.0 layout             ``eco/base_layout.sha256``, checked by ``make eco``
+Sign-off configuration of the ECO build     ``signoff/crepe_ilf_eco.toml``
+LEF and Liberty at SS and FF of the ECO     ``views/crepe_ilf_eco*``, rebuilt and compared by every
+                                            sign-off run of the ECO configuration
+GDS, netlist, SPEF, SDC, scan chain order   ``make ECO=1 views``, in ``build/eco/views`` (not committed)
+==========================================  ==========================================================
+
+The 1.0 configuration, its views and its rows in ``runs/signoff.csv`` are kept, and
+``make signoff-1.0`` still signs off the 1.0 build.
+
+Listed weaknesses
+~~~~~~~~~~~~~~~~~
+
+The weaknesses of release 1.0 below stand for release 1.1, except these:
+
+- The views no longer need driven inputs. With an ideal edge at the pin, every input meets a zero
+  hold budget with at least 10.6 ps to spare at FF and 26.8 ps at SS (Crepe-ILF
+  integration notes, section Liberty views against the routed block).
+- The worst setup slack is +50.2 ps at SS, on the enable of a clock gate of the deblocking row
+  loader, whose cone is SLVT already. The next ends, from +58.2 ps on, are the enables of
+  other gates and the first stages of the ALF lanes.
+
+And these are new:
+
+- The hold cells sit beside the south pins, in the gap between C1 and C2, where 23 fill and decap
+  cells stood. New fill cells take what the hold cells leave of those sites.
+- SLVT rose from 4.6% to 5.0% of the cells, and leakage with it. The power figures in the README
+  are measured on the ECO's build.
+
+Release 1.0
+-----------
 
 Release 1.0 is the routed ``crepe_ilf`` block at commit f3c57f7, with the RTL frozen at 224b374 and
 the outline of 254.016 x 254.070 um. A clean checkout of that commit, built from an empty build
@@ -7,7 +63,7 @@ folder by ``make signoff`` with the sign-off command run with ``--release``, gav
 every one of the project's own scripts passed (Release 1.0 record in ``runs/``).
 
 Contents
---------
+~~~~~~~~
 
 ==========================================  ==========================================================
 Item                                        Where
@@ -24,7 +80,7 @@ Records of the runs                         ``runs/``
 ==========================================  ==========================================================
 
 Listed weaknesses
------------------
+~~~~~~~~~~~~~~~~~
 
 None of these fails a target or a check. Each is written down so that the chip team can judge it.
 

@@ -33,4 +33,6 @@ Run                                             Commit   Stage                  
 `Frozen RTL, --record <signoff_third.rst>`_     2286ac0  sign-off, killed for memory          +27.8      0          +6.1       0         not run  64,537.8 um2 die, 17 checks passed
 `Recorded figures <signoff_third.rst>`_         2286ac0  sign-off, 8 groups, --record         +27.8      0          +6.1       0         not run  64,537.8 um2 die, 70.74 mW
 `Release 1.0 <release_1_0.rst>`_                f3c57f7  sign-off --release, SIGNOFF PASS     +27.8      0          +6.1       0         0        64,537.8 um2 die, paced stream 42.3%
+`ECO, first version <eco_1_1.rst>`_             scratch  ECO, frozen placement and tree fail  +50.2      0          +6.1       not run   not run  64,537.8 um2 die, 1,500 cells moved
+`ECO 1.1, --record <eco_1_1.rst>`_              eb9a557  sign-off --record, 27 passed         +50.2      0          +6.1       not run   0        64,537.8 um2 die, 21 added, 738 swapped
 ==============================================  =======  ===================================  =========  =========  =========  ========  =======  =========================================

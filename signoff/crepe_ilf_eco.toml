@@ -3,9 +3,11 @@ design = "design.json"
 
 [vars]
 build = "build/eco"
+base = "build/flow"
 
+# The ECO changes no function, so the netlist of synthesis is the one of release 1.0.
 [files]
-synth = "$build/synth/crepe_ilf.v"
+synth = "$base/synth/crepe_ilf.v"
 def = "$build/crepe_ilf_final.def"
 gds = "$build/crepe_ilf.gds"
 
