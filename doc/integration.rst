@@ -175,10 +175,10 @@ reserved ones, so the M7 obstruction rectangles stand between the reserved track
 corridor of 0.048 um (half a wire width plus the spacing) on each side of every reserved track is
 free of M7 obstructions and pins from the south edge to the north edge. It prints how many of the
 1,323 tracks are free and fails if any is blocked. On the LEF of release 1.1 it found all 1,323
-free, with 13,164 M7 obstruction rectangles (13,165 in release 1.0), and on the abstract that the writer gives with every
-occupied layer bloated it found none. In the LEF the reserved tracks are the gaps between the M7
-``RECT`` lines of the ``OBS`` section, at the x positions above. A LEF that fails the check must not
-be used.
+free, with 13,164 M7 obstruction rectangles (13,165 in release 1.0), and on the abstract that the
+writer gives with every occupied layer bloated it found none. In the LEF the reserved tracks are the
+gaps between the M7 ``RECT`` lines of the ``OBS`` section, at the x positions above. A LEF that
+fails the check must not be used.
 
 The M7 cover is exact, so the LEF also leaves short gaps on the block's own tracks where it has no
 metal. The chip's router must keep its M7 to the reserved tracks over the block.
@@ -200,20 +200,24 @@ Clocks and timing
 
 ``clk`` and ``ring_clk`` each enter on their south pin and are buffered inside the block. The chip's
 tree must balance the block's insertion against its own registers at both corners. Insertion to the
-registers in the release build:
+registers:
 
 ============= ====== ========= ========== ========= ============
 Clock         Corner Min (ps)  Mean (ps)  Max (ps)  Registers
 ============= ====== ========= ========== ========= ============
-``clk``       SS     378.6     403.3      439.3     33,615
-``clk``       FF     218.6     238.8      262.9     33,615
-``ring_clk``  SS     140.5     142.8      145.1     149
+``clk``       SS     378.8     403.5      439.5     33,615
+``clk``       FF     218.6     238.9      262.9     33,615
+``ring_clk``  SS     140.5     143.0      145.1     149
 ``ring_clk``  FF     73.1      76.8       79.6      149
 ============= ====== ========= ========== ========= ============
 
-These are the sign-off command's own arrivals at the register clock pins, with its extraction.
-The flow's extraction gives ``clk`` 378.8 to 436.6 ps (mean 403.4) at SS and 216.9 to 259.4 ps
-(mean 237.0) at FF (``make cell-figures``).
+These are the sign-off command's own arrivals at the register clock pins, with its extraction. The
+means are those of release 1.1 (sign-off ``clocks``), and so are the figures of ``clk`` at SS
+(``make clock-breakdown``). The least and greatest arrivals at FF and those of ``ring_clk`` were
+measured on release 1.0. The ECO changed no cell, place or wire of the clock tree, only the input
+pins of 12 swapped registers, and the figures that were measured on both differ by 0.2 ps at most.
+The flow's extraction gives ``clk`` 378.8 to 436.7 ps (mean 403.4) at SS and 216.9 to 259.4 ps
+(mean 237.0) at FF in release 1.1 (``make cell-figures``).
 
 The SRAMs' clock pins are left out of these figures. They are reached earlier, from 325.0 ps at SS
 and 195.4 ps at FF (final clock report of the same build). The spread of ``clk`` over its registers
@@ -223,11 +227,11 @@ is 60.7 ps at SS and 44.3 ps at FF (57.9 and 42.5 ps with the flow's extraction)
 Port budgets count from the mean clock arrival at the block's registers, not from the clock pin, as
 the sign-off command times them. The constraints give every port delay against the register whose
 arrival is nearest the mean at each corner, and the specification (section Timing budget) keeps the
-registers on port paths within 30 ps of that mean. In the release build they are within 20.9 ps at
+registers on port paths within 30 ps of that mean. In release 1.1 they are within 20.9 ps at
 SS and 10.6 ps at FF. The neighbours' shares of the cycle, given in the interface (section Ports),
 therefore hold on the chip when the block's mean arrival meets the arrival at the neighbouring
-registers. The chip's tree must bring ``clk`` to the block's pin early by the mean insertion, 403.3 ps
-at SS and 238.8 ps at FF. The same holds for ``ring_clk``, whose budgets are far looser. The outputs
+registers. The chip's tree must bring ``clk`` to the block's pin early by the mean insertion, 403.5 ps
+at SS and 238.9 ps at FF. The same holds for ``ring_clk``, whose budgets are far looser. The outputs
 were timed into 3 fF on ``rec_`` and ``side_`` and 10 fF on every other port, and a longer wire on
 the chip adds to them.
 
@@ -306,7 +310,7 @@ the first rising edge of ``ring_clk`` at which ``ring_rst_n`` is high. For the c
 to a core register whose first byte arrives after ``rst_n`` has risen. ``rec_ready`` and
 ``side_ready`` rise within 8 cycles of ``clk`` after ``rst_n`` rises, and the next side word must
 then start a picture header. The interface gives the rest in its section Resets. On the routed
-netlist of the release build, ``make reset-unknown`` saw every control output known by the fourth
+netlist of release 1.1, ``make reset-unknown`` saw every control output known by the fourth
 edge of its clock after assertion and the ready outputs high within 4 edges of ``clk`` after release.
 
 Scan
@@ -316,7 +320,7 @@ The block has full scan with mux-D flops, 32 chains in all. ``scan_in[i]`` and `
 chain i.
 
 ========= ============ ================================================ ==================
-Chains    Clock        Flops (release build)                            End of chain
+Chains    Clock        Flops                                            End of chain
 ========= ============ ================================================ ==================
 0 to 30   ``clk``      1,085 in chains 2, 5, 8, 11, 14, 16, 19, 22, 25, inverter
                        28 and 30
@@ -339,8 +343,8 @@ multicycle of 10 for setup and 9 for hold on paths from ``scan_en``), and the sc
 asserts it at each change. The specification gives the rule in its section Clocks, resets and
 modes.
 
-Loading the longest chain takes 1,085 shift cycles, 10.85 us at 10 ns. On the routed netlist of the
-release build, ``make scan-shift`` shifted all 32 chains with the resets held inactive, and each
+Loading the longest chain takes 1,085 shift cycles, 10.85 us at 10 ns. On the routed netlist of
+release 1.1, whose hold cells stand between eight scan inputs and their chains, ``make scan-shift`` shifted all 32 chains with the resets held inactive, and each
 returned its data after exactly its own length. Its one rise and one fall of ``scan_en`` kept the
 rule above.
 
@@ -357,8 +361,8 @@ Where requests meet.
 Static IR drop
 --------------
 
-The sign-off ir check of the release build fed each net at its twelve M9 straps as ideal sources
-and drew the power of the sign-off power check, 70.7 mW at 0.70 V.
+The sign-off ir check of release 1.1 fed each net at its twelve M9 straps as ideal sources and
+drew the power of the sign-off power check, 70.8 mW at 0.70 V. Release 1.0 gave the same drops.
 
 ===== ================== ============== ======================== =================================
 Net   Worst drop (mV)    Of the supply  Left to the chip grid    Limit for the hierarchy
@@ -379,14 +383,15 @@ Power
 The project's power figures give standard-cell power and SRAM power apart, at the typical corner
 (TT) with the parasitics extracted from the routed layout. Each comes from a gate-level run of a bench case on
 the routed netlist. The ratios count standard cells only. The figures below are from
-``make power-figures`` on the release build.
+``make power-figures`` on release 1.1. The faster cells of the ECO raised the full-load figure of
+release 1.0 (17.62 mW) by 0.1%.
 
 ====================================================== ========== ========== ============== ===========
 Figure                                                 Cells (mW) SRAMs (mW) Over full load Limit
 ====================================================== ========== ========== ============== ===========
-Full load (``workload``)                               17.62      26.31
-Idle (``idle``)                                        0.864      1.213      4.9%           at most 15%
-4K60 stream with ALF off in half the CTUs (``pace``)   7.460      12.365     42.3%          at most 45%
+Full load (``workload``)                               17.64      26.31
+Idle (``idle``)                                        0.871      1.213      4.9%           at most 15%
+4K60 stream with ALF off in half the CTUs (``pace``)   7.469      12.365     42.3%          at most 45%
 ====================================================== ========== ========== ============== ===========
 
 The SRAM figures rest on the typical-only SRAM model and are estimates.
