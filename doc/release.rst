@@ -13,8 +13,10 @@ cells of the setup-critical cones one threshold flavour faster in place. The out
 tree, placement of every 1.0 cell and the logic are those of release 1.0, as sign-off's frozen check
 holds them.
 
-Its release run, ``make signoff`` from a clean checkout with the sign-off command run with
-``--release`` on the ECO's configuration, is recorded in the ECO 1.1 record in ``runs/``.
+Release 1.1 is commit a5b6c90, tagged v1.1. Its release run, ``make signoff`` from a clean
+checkout with the sign-off command run with ``--release`` on the ECO's configuration, ended
+``SIGNOFF PASS crepe_ilf_eco: 32 passed; not applicable: antenna, levels``, and every project script
+passed. The run, its sign-off table and its project scripts are in the ECO 1.1 record in ``runs/``.
 
 Contents
 ~~~~~~~~
@@ -53,6 +55,10 @@ And these are new:
   cells stood. New fill cells take what the hold cells leave of those sites.
 - SLVT rose from 4.6% to 5.0% of the cells, and leakage with it. The power figures in the README
   are measured on the ECO's build.
+- The project's own timing of the worst setup end (``make worst-paths``, with sign-off's
+  parasitics) reads +42.9 ps where sign-off reads +50.2 ps, because two SLVT cells on the row
+  loader's cone get 3.3 and 3.6 ps more delay in the project's session. The cause is not found, so
+  a chip team's own timing may see the lower figure; it is still above the goal of +38 ps.
 
 Release 1.0
 -----------

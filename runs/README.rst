@@ -35,4 +35,5 @@ Run                                             Commit   Stage                  
 `Release 1.0 <release_1_0.rst>`_                f3c57f7  sign-off --release, SIGNOFF PASS     +27.8      0          +6.1       0         0        64,537.8 um2 die, paced stream 42.3%
 `ECO, first version <eco_1_1.rst>`_             scratch  ECO, frozen placement and tree fail  +50.2      0          +6.1       not run   not run  64,537.8 um2 die, 1,500 cells moved
 `ECO 1.1, --record <eco_1_1.rst>`_              eb9a557  sign-off --record, 27 passed         +50.2      0          +6.1       not run   0        64,537.8 um2 die, 21 added, 738 swapped
+`Release 1.1 <eco_1_1.rst>`_                    a5b6c90  sign-off --release, SIGNOFF PASS     +50.2      0          +6.1       not run   0        64,537.8 um2 die, undriven hold 10.6 ps
 ==============================================  =======  ===================================  =========  =========  =========  ========  =======  =========================================

@@ -60,11 +60,11 @@ LVT and 471 LVT to SLVT.
 Before and after
 ----------------
 
-Figures of release 1.0 come from its release run, those of the ECO from the ``--record`` run of
-the ECO's build at eb9a557 (``make signoff SIGNOFF_FLAGS=--record``), sign-off figures from
-the sign-off command and the rest from the project's scripts in the same run. Hold room is what the
-Liberty views leave under a zero hold budget with the port undriven (``make port-views``), for the
-worst input of each group.
+Figures of release 1.0 come from its release run, those of the ECO from the ``--record`` run of the
+ECO's build at eb9a557 (``make signoff SIGNOFF_FLAGS=--record``), sign-off figures from the sign-off
+command and the rest from the project's scripts in the same run. The release run of a5b6c90 gave
+every ECO figure of the table again. Hold room is what the Liberty views leave under a zero hold
+budget with the port undriven (``make port-views``), for the worst input of each group.
 
 =============================================  ======================  ======================
 Figure                                         Release 1.0             ECO
@@ -134,7 +134,126 @@ because the configuration named the synthesized netlist in the ECO's build, wher
 it now names the netlist of release 1.0, which the ECO does not change. rebuilt failed because
 the ECO's views were not committed yet; they were copied from this build during the run. A second
 run with ``--only size,rebuilt --record`` then passed both and recorded ``synth_cells``. gatesim
-and equiv were not run again before the release run.
+and equiv were not run again before the release run, which ran both and passed them.
+
+Release run
+-----------
+
+Release 1.1 is commit a5b6c90. We cloned it into an empty folder beside the lock folder of the
+specification, linked an empty build folder and ran
+``make signoff SIGNOFF_FLAGS=--release THREADS=8 SIGNOFF_JOBS=6``. The run rebuilt release 1.0 from
+the RTL to the GDS, found its routed DEF equal to ``eco/base_layout.sha256``, ran the ECO on a copy,
+drew the layout picture and the density map, wrote the ECO's views and checked them, ran the scan
+shift, reset, cell, clock and power scripts and the whole sign-off command on
+``signoff/crepe_ilf_eco.toml`` with its release bars, then timed the worst paths and the clock tree
+with the sign-off run's parasitics. It started at 15:06 UTC on 21 December 2026 and ended at 15:48, after 42 min.
+
+The last line of the sign-off command was::
+
+    SIGNOFF PASS crepe_ilf_eco: 32 passed; not applicable: antenna, levels
+
+and ``make signoff`` ended with ``make signoff: every step passed``. ``signoff/pending`` is empty.
+
+An earlier release run of the same commit, from a clone in a folder with no lock folder beside it,
+ran from 13:51 to 14:52 UTC and ended ``SIGNOFF PASS crepe_ilf_eco: 31 passed; not applicable: lock,
+antenna, levels``: its lock check had nothing to compare. Every other check passed there too,
+and every figure but the simulator's run time equalled those of the run above. We kept the
+second run as the release run because its lock check compared the project's copy of the locked
+limits.
+
+Sign-off table
+~~~~~~~~~~~~~~
+
+===========  ======  ============================================================================
+Check        Result  Items and figures
+===========  ======  ============================================================================
+lock         PASS    1 of 1, the project's locked limits equal the specification's lock
+design       PASS    14 of 14
+bench        PASS    16 of 16, 3,249 cycles per CTU
+coverage     PASS    98.9% of lines, 98.3% of branches
+mutants      PASS    27 of 30 caught (90%, at least 85), 19 of 20 in control logic (95%);
+                     survivors 9, 17, 19 and, in the control draw, 98, each argued in the
+                     testbench notes (Mutant draw)
+gatesim      PASS    24 of 24, the 12 tests on the synthesized and on the ECO's routed netlist
+size         PASS    2 of 2, 87,340 cells after synthesis
+equiv        PASS    6 of 6, the ECO's netlist against the synthesized one, with ``scan_en`` at 0
+rtl          PASS    7 of 7
+structure    PASS    6 of 6
+crossings    PASS    8 of 8, 215 crossings
+frozen       PASS    7 of 7: ports, pins, pin order, outline, clock tree, placement and logic of
+                     release 1.0; 21 cells added, 738 resized, none moved or removed, 38 nets
+                     routed again
+placement    PASS    4 of 4, die 64,537.8 um2, cells 20,527 um2
+macros       PASS    7 of 7
+grid         PASS    7 of 7
+routing      PASS    5 of 5, 1.161 m of wire, no router violation
+power        PASS    4 of 4, 70.76 mW on the ``workload`` run at TT
+ir           PASS    0.98% on VDD (6.89 mV), 0.995% on VSS (6.96 mV), at most 3%
+drc          PASS    3 of 3; 136 of 676 windows drawn, 77,192 markers in 13 rules that stock
+                     blocks break too, none in any other rule
+lvs          PASS    7 of 7, traced from the GDS's metal and vias (the kit has no LVS deck)
+corners      PASS    11 of 11
+parasitics   PASS    3 of 3
+slack        PASS    36 of 36; setup +50.2 ps (``func``, SS), hold +6.1 ps (FF, both modes)
+clocks       PASS    16 of 16
+electrical   PASS    13 of 13
+sdc          PASS    21 of 21
+constrained  PASS    19 of 19, 143,434 endpoints timed
+exceptions   PASS    3 of 3, 14 exceptions on 432 endpoints
+rebuilt      PASS    3 of 3, the committed ECO LEF and both Liberty views equal the rebuilt ones
+goals        PASS    5 of 5: 3,249 cycles per CTU (at most 3,300), die 64,538 um2 (at most
+                     64,538), setup +50.156 ps (at least +38), hold +6.098 ps in ``func`` and
+                     in ``shift`` (at least +6.098)
+faults       PASS    1 of 1, the planted stale-row fault fails the bench
+record       PASS    16 of 16, every figure within its tolerance of ``runs/signoff.csv``
+antenna      N/A     the kit has no antenna rules
+levels       N/A     no macro is a hardened block with a GDS and no netlist
+===========  ======  ============================================================================
+
+Project scripts
+~~~~~~~~~~~~~~~
+
+==========================================  ===================================================
+Script                                      Result
+==========================================  ===================================================
+``make base-digest``                        the rebuilt 1.0 DEF has the digest of release 1.0
+``make eco``                                21 cells added, 738 swapped, flow's setup +36.5 ps
+``make final-timing`` (flow extraction)     setup +36.5 ps at SS, hold +6.1 ps at FF
+``make lef-tracks``                         1,323 of 1,323 reserved M7 tracks free end to end
+``make port-views``                         0 problems; setup and hold arcs within 0.05 ps,
+                                            clock to output within 1.4 ps; least hold room
+                                            undriven 10.6 ps at FF (``ring_in_*``), 26.8 ps
+                                            at SS (``clk`` scan inputs)
+``make scan-shift``                         32 of 32 chains, the ``scan_en`` rule held
+``make reset-unknown``                      0 of 4 control outputs unknown from edge 6
+``make cell-figures``                       SLVT 5.0% of 112,287 cells, gated flops 99.0%,
+                                            port registers 20.9 ps (SS) and 10.6 ps (FF) from
+                                            the mean, 22 clock gates named beside them
+``make power-figures``                      full load 17.64 mW of cells and 26.31 mW of SRAMs;
+                                            idle 4.9%, paced stream 42.3% of full load
+``make worst-paths``                        setup +42.9 ps at SS, hold +6.1 ps at FF; see below
+``make clock-breakdown``                    insertion 378.8 to 439.5 ps at SS, mean 403.5 ps
+==========================================  ===================================================
+
+The rebuilt check found the committed LEF and both Liberty views of the ECO equal to the ones that
+this run wrote, the frozen check held the start database of release 1.0, and the record check
+found the run's figures within 2% of the ``crepe_ilf_eco`` rows of ``runs/signoff.csv``. The layout
+equals that of the ``--record`` run at eb9a557, because the flow and the ECO give the same result at
+their pinned thread count. The layout picture of this build is byte for byte the one of release 1.0
+(``runs/release_layout.png``), since the picture draws registers and macros and the ECO moved
+none; its density map is ``runs/release_1_1_density.png``.
+
+``make worst-paths`` reads the worst setup end, the enable of
+``u_dbk.u_rowload.u_gate_chunk.u_icg``, at +42.9 ps where sign-off reads +50.2 ps from the same
+parasitics, and the enable of ``clockgate$_417``, on the same cone, at +51.1 ps against +58.4 ps.
+On the first, the launch and capture clocks, the setup time, the uncertainty and the pessimism
+credit agree; the data path is 7.3 ps longer in the project's session, and the difference lies in
+two cells, ``_133701_`` (``AO221x1_ASAP7_75t_SL``, 37.0 ps against 33.7 ps) and ``_133727_``
+(``AO32x1_ASAP7_75t_SL``, 47.1 ps against 43.5 ps), at the same load and output slew in both
+reports. We did not find the cause. The enables that ``flt_ready`` reaches read 1.5 ps better in the
+project's session (+59.7 ps against +58.2 ps). Both readings of the worst end are above the goal of
++38 ps; the goal judges the sign-off figure. In release 1.0 the two readings of the worst end were
+equal (+27.8 ps), on a register-to-register path of RVT and LVT cells.
 
 Port registers
 --------------
