@@ -255,6 +255,15 @@ project's session (+59.7 ps against +58.2 ps). Both readings of the worst end ar
 +38 ps; the goal judges the sign-off figure. In release 1.0 the two readings of the worst end were
 equal (+27.8 ps), on a register-to-register path of RVT and LVT cells.
 
+CI
+--
+
+``bash .ci/run`` in a clean clone of e405343, the commit that declares release 1.1, with an
+empty home folder and 8 threads, ended ``7 passed, 0 failed`` after 3 min 14 s (16:03 to 16:06
+UTC), with no sign-off run beside it. A first try from an emptied environment failed 5 steps:
+without the machine's ``FLOW_HOME`` the kit's libraries were not found. CI keeps the machine's
+environment and needs only the home folder to be empty.
+
 Port registers
 --------------
 
