@@ -271,6 +271,7 @@ FIGURE_THREADS = 4
 FIGURE_LOGS = LOG_DIR=$(FIGURES)/logs REPORTS_DIR=$(FIGURES)/reports OBJECTS_DIR=$(FIGURES)/objects
 FIGURE_SIM_DIR = $(FIGURES)/sim
 FIGURE_RUNS = workload idle pace
+TREE_FIGURES = $(FIGURES)/tree
 TYPICAL_LIBS = $(foreach vt,RVT LVT SLVT,\
   $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
   $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
@@ -282,12 +283,16 @@ TYPICAL_LIBS = $(foreach vt,RVT LVT SLVT,\
 # Power at TT of the clock tree stage, from the data pins' activity of a workload run. It judged
 # the tree structures of release 1.2 before routing. CLOCK_ACTIVITY names the activity file that
 # sign-off's power check writes (activity/activity.tcl in its folder).
+# Without it, the estimate reads the net activity of the tree stage's own netlist
+# (TREE_FIGURES below).
 CLOCK_ACTIVITY ?=
+CLOCK_NET_ACTIVITY = $(if $(CLOCK_ACTIVITY),,$(TREE_FIGURES)/workload.nets)
 .PHONY: clock-estimate
 clock-estimate: THREADS = $(FIGURE_THREADS)
-clock-estimate: $(RESULTS)/4_cts.odb flow/clock_estimate.tcl
+clock-estimate: $(RESULTS)/4_cts.odb flow/clock_estimate.tcl $(CLOCK_NET_ACTIVITY)
 	$(FLOW_SCRIPT)flow/clock_estimate.tcl $(FIGURE_LOGS) RUN_LOG_NAME_STEM=clock_estimate \
-	  POWER_LIBS="$(TYPICAL_LIBS)" CLOCK_ACTIVITY=$(CLOCK_ACTIVITY)
+	  POWER_LIBS="$(TYPICAL_LIBS)" CLOCK_ACTIVITY=$(CLOCK_ACTIVITY) \
+	  CLOCK_NET_ACTIVITY=$(abspath $(CLOCK_NET_ACTIVITY)) CLOCK_INSTANCES=$(abspath $(FIGURES))/clock_instances.txt
 
 # Trial of release 1.2 (clock tree record, Goals that stay open): the standard-cell power that
 # the data path would give back if the cells with setup slack to spare were made smaller or
@@ -346,6 +351,73 @@ power-figures: THREADS = $(FIGURE_THREADS)
 power-figures: $(foreach run,$(FIGURE_RUNS),$(FIGURES)/power_$(run).json) scripts/figures/power_ratios.py
 	python3 scripts/figures/power_ratios.py --full $(FIGURES)/power_workload.json \
 	  --idle $(FIGURES)/power_idle.json --stream $(FIGURES)/power_pace.json
+
+# Activity of the tree stage's own netlist in a workload run. The clock estimate reads it where no
+# sign-off run has seen the netlist, as for a changed RTL (clock gating record of release 1.3).
+$(TREE_FIGURES)/4_cts.v: $(RESULTS)/4_cts.odb flow/tree_netlist.tcl
+	mkdir -p $(TREE_FIGURES)
+	$(FLOW_SCRIPT)flow/tree_netlist.tcl $(FIGURE_LOGS) RUN_LOG_NAME_STEM=tree_netlist TREE_NETLIST=$(abspath $@).part
+	mv $@.part $@
+
+$(TREE_FIGURES)/sim/bench: FIGURE_SIM_DIR = $(TREE_FIGURES)/sim
+$(TREE_FIGURES)/sim/bench: $(TREE_FIGURES)/4_cts.v $(FIGURE_STAMPS)/bench
+	mkdir -p $(TREE_FIGURES)/sim
+	python3 scripts/figures/cell_models.py $(KIT)/verilog/stdcell/asap7sc7p5t_*.v \
+	  --skip ICGx1_ASAP7_75t_R --skip ICGx5_ASAP7_75t_R -o $(TREE_FIGURES)/cells.v
+	$(FIGURE_SIM_COMPILE) $(TREE_FIGURES)/cells.v $(GATE_MODELS) $< \
+	  scripts/figures/activity.sv tb/crepe_ilf_tb.sv > $(TREE_FIGURES)/sim_build.log 2>&1 \
+	  || (tail -20 $(TREE_FIGURES)/sim_build.log; exit 1)
+
+.PRECIOUS: $(TREE_FIGURES)/workload.saif
+$(TREE_FIGURES)/workload.saif: $(TREE_FIGURES)/sim/bench $(FIGURE_STAMPS)/activity
+	$(TREE_FIGURES)/sim/bench $(FIGURE_SIM_ARGS) +test=workload +period_ns=0.943 \
+	  +activity=$@.part > $(TREE_FIGURES)/workload.log 2>&1 || (tail -5 $(TREE_FIGURES)/workload.log; exit 1)
+	grep -q "^BENCH PASS" $(TREE_FIGURES)/workload.log || (tail -5 $(TREE_FIGURES)/workload.log; exit 1)
+	mv $@.part $@
+
+$(TREE_FIGURES)/workload.nets: $(TREE_FIGURES)/workload.saif scripts/figures/net_activity.py
+	python3 scripts/figures/net_activity.py $< --scope crepe_ilf_tb/dut -o $@.part
+	mv $@.part $@
+
+# ENABLES OF THE CLOCK GATES
+# Each gate's enable at every falling edge of clk in the workload, idle and pace runs of the
+# synthesized netlist, and the parents that candidate groupings of the gates on the core clock
+# would need (clock gating record of release 1.3). clock-model prices the candidates on the built
+# tree with the instance report that clock-estimate leaves.
+GATING = $(FIGURES)/gating
+GATING_RUNS = workload idle pace
+.PHONY: gate-shares clock-model
+.PRECIOUS: $(GATING)/enables_%.txt
+
+$(GATING)/gates.json: $(SYNTH_NETLIST) scripts/clock_gating/enable_monitor.py
+	mkdir -p $(GATING)
+	python3 scripts/clock_gating/enable_monitor.py $< --gates $@.part --monitor $(GATING)/enable_monitor.sv
+	mv $@.part $@
+
+$(GATING)/sim/bench: FIGURE_SIM_DIR = $(GATING)/sim
+$(GATING)/sim/bench: $(GATING)/gates.json $(FIGURE_STAMPS)/bench
+	mkdir -p $(GATING)/sim
+	python3 scripts/figures/cell_models.py $(KIT)/verilog/stdcell/asap7sc7p5t_*.v \
+	  --skip ICGx1_ASAP7_75t_R --skip ICGx5_ASAP7_75t_R -o $(GATING)/cells.v
+	$(FIGURE_SIM_COMPILE) $(GATING)/cells.v $(GATE_MODELS) $(SYNTH_NETLIST) $(GATING)/enable_monitor.sv \
+	  tb/crepe_ilf_tb.sv > $(GATING)/sim_build.log 2>&1 || (tail -20 $(GATING)/sim_build.log; exit 1)
+
+$(GATING)/enables_%.txt: $(GATING)/sim/bench $(FIGURE_STAMPS)/activity
+	$(GATING)/sim/bench $(FIGURE_SIM_ARGS) +test=$* +period_ns=0.943 +enables=$@.part > $(GATING)/$*.log 2>&1 \
+	  || (tail -5 $(GATING)/$*.log; exit 1)
+	grep -q "^BENCH PASS" $(GATING)/$*.log || (tail -5 $(GATING)/$*.log; exit 1)
+	mv $@.part $@
+
+gate-shares: $(foreach run,$(GATING_RUNS),$(GATING)/enables_$(run).txt) scripts/clock_gating/enable_shares.py \
+  scripts/clock_gating/candidates.txt
+	OMP_NUM_THREADS=$(FIGURE_THREADS) python3 scripts/clock_gating/enable_shares.py --gates $(GATING)/gates.json \
+	  $(foreach run,$(GATING_RUNS),--run $(run)=$(GATING)/enables_$(run).txt) \
+	  --candidates scripts/clock_gating/candidates.txt --report $(GATING)/shares.txt \
+	  --table $(GATING)/shares.csv --parents $(GATING)/parents.json
+
+clock-model: scripts/clock_gating/clock_model.py
+	python3 scripts/clock_gating/clock_model.py --netlist $(TREE_FIGURES)/4_cts.v \
+	  --power $(FIGURES)/clock_instances.txt --parents $(GATING)/parents.json | tee $(GATING)/model.txt
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty at the slow and fast corner, netlist, SPEF, SDC and the scan chain order of
