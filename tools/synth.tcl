@@ -24,6 +24,12 @@ set_design_rules -same_polarity
 
 # CLOCK GATES
 set_clock_gating -cells ICGx1_ASAP7_75t_R
+# SYNTH_GATE_MIN_BITS=1 gates every enable, also of one register, so that a gate-level run shows
+# each enable's share of cycles (clock gating record of release 1.3). The layout's netlist never
+# sets it.
+if {[info exists ::env(SYNTH_GATE_MIN_BITS)]} {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $::env(SYNTH_GATE_MIN_BITS)
+}
 
 # A count by unit keeps the units' borders. The layout's netlist is built flat.
 if {[info exists ::env(SYNTH_KEEP_UNITS)]} {
