@@ -71,6 +71,61 @@ if {$annotated < 100000} {
 utl::info FLW 972 "$annotated data pins annotated."
 report_power
 
+# WHAT-IF: FEED AND CORE TREE IN ANOTHER FLAVOUR
+# CLOCK_ESTIMATE_TREE_VT (R, L or SL) gives the buffers from the clk port through the root gate
+# down to the first gates and registers that flavour in this session only, as CLOCK_TREE_VT does
+# in the flow, and reports the power again with the same activity.
+if {[env_var_exists_and_non_empty CLOCK_ESTIMATE_TREE_VT] && [env_var_equals CLOCK_TREE_VT_SCOPE feed]} {
+  set block [ord::get_db_block]
+  set swapped 0
+  set net [[[$block findInst u_root_gate.u_icg] findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { set driver [$pin getInst] } }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} break
+    set master [[$driver getMaster] getName]
+    regsub {_ASAP7_75t_[A-Z]+$} $master "_ASAP7_75t_$::env(CLOCK_ESTIMATE_TREE_VT)" flavour
+    if {$flavour ne $master} {
+      replace_cell [get_cells [$driver getName]] $flavour
+      incr swapped
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  utl::info FLW 977 "$swapped feed buffers in $::env(CLOCK_ESTIMATE_TREE_VT) for the what-if."
+  estimate_parasitics -placement
+  report_power
+} elseif {[env_var_exists_and_non_empty CLOCK_ESTIMATE_TREE_VT]} {
+  set block [ord::get_db_block]
+  set swapped 0
+  set seen {}
+  set pending [list [[$block findBTerm clk] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      set inst [$load getInst]
+      if {[dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      set master [[$inst getMaster] getName]
+      set tree_buffer [regexp {^(BUF|INV)} $master]
+      if {!$tree_buffer && ![string match *u_root_gate* [$inst getName]]} continue
+      if {$tree_buffer} {
+        regsub {_ASAP7_75t_[A-Z]+$} $master "_ASAP7_75t_$::env(CLOCK_ESTIMATE_TREE_VT)" flavour
+        if {$flavour ne $master} {
+          replace_cell [get_cells [$inst getName]] $flavour
+          incr swapped
+        }
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+      }
+    }
+  }
+  utl::info FLW 977 "$swapped feed and core tree buffers in $::env(CLOCK_ESTIMATE_TREE_VT) for the what-if."
+  estimate_parasitics -placement
+  report_power
+}
+
 # POWER OF THE CLOCK NETWORK BY INSTANCE
 # The tree's buffers and inverters and every clock gate, for the split of the clock power by
 # level (scripts/clock_split.py).
