@@ -470,10 +470,13 @@ reach every scan mux and clock gate. The scan shift simulation asserts the rule 
 Clock gating and power
 ----------------------
 
-Clock gates sit at three levels: a root gate for the filter core, a gate for each unit and each lane,
-and a gate for each register group that loads rarely (window rows, coefficient banks, parameter
-records). Only the input registers, the ring slave, the root gate's own logic and the synchronizers
-stay on the free clock.
+A root gate stops the whole filter core. Below it, side by side on the core clock, stand a gate for
+each unit and each lane, a gate for each register group that loads rarely (window rows, coefficient
+banks, parameter records) and the gates that synthesis infers for registers written under an enable.
+No gate of the RTL stands above another, so the core clock reaches all of them (the clock gating
+record of release 1.3 measured a hierarchy of parent gates and kept the RTL as it is). Only the
+input registers, the ring slave, the root gate's own logic and the synchronizers stay on the free
+clock.
 
 The root gate closes 63 cycles after the last sign of work in the core: a transfer between stages, a
 take of a pass set, a line-buffer request, a step of the parameter record's sequence, SAO's internal

@@ -44,4 +44,7 @@ Run                                             Commit   Stage                  
 `Release 1.2 <clock_tree_1_2.rst>`_             6e7a4ec  sign-off --release, goals open       +70.6      0          +6.7       not run   0        64,537.8 um2 die, clock 6.451 mW, 397.1 ps
 `Power recovery trial <clock_tree_1_2.rst>`_    311d3a1  routed block, no cell resized        +70.5      0          +6.7       not run   not run  cells 16.973 mW at TT, unchanged
 `Sizing estimate <clock_tree_1_2.rst>`_         1bdb75b  routed block, 8,280 cells smaller    +32.1      0          +5.0       not run   not run  cells 16.924 mW at TT, not routed
+`Gate enables <clock_gating_1_3.rst>`_          6810eee  synthesized 1.2 netlist, 3 runs      n/a        n/a        n/a        not run   not run  940 gates on the core clock, RTL median 0.49%
+`Hierarchy, round 1 <clock_gating_1_3.rst>`_    scratch  clock tree, 24 parents in the RTL    +16.3      0          +10.0      not run   not run  clock 5.31 mW (estimate), 413.8 ps
+`Hierarchy, round 2 <clock_gating_1_3.rst>`_    scratch  clock tree, 27 parents in the RTL    +17.7      0          +10.0      not run   not run  clock 5.45 mW (estimate), 418.8 ps
 ==============================================  =======  ===================================  =========  =========  =========  ========  =======  =========================================

@@ -191,13 +191,17 @@ Goals that stay open
 
 Three goals of the release are missed, and stand in ``signoff/pending``:
 
-- Clock network power, 6.451 mW against at most 5.127 mW. The core clock alone takes 2.6 mW, for
-  the 940 gates on it (2.0 pF of clock pins, the same for every gate size), 397 registers, 270
-  buffers and their wire, and it toggles in 98% of the workload's cycles. The structures tried
-  moved its share by a few tenths at most. Removing gates from it would change which clock feeds
-  their registers, which this release does not do, and at full load most units are busy, so a
-  gate above them (an RTL change) would stay open too. The gated part that remains is mostly the
-  busy banks (ALF pipeline and lanes, SAO's output store and the ALF windows, 1.3 mW).
+- Clock network power, 6.451 mW against at most 5.127 mW. The core clock alone takes 2.6 mW, for the
+  940 gates on it (2.0 pF of clock pins, the same for every gate size), 397 registers, 270 buffers
+  and their wire, and it toggles in 98% of the workload's cycles. The structures tried moved its
+  share by a few tenths at most. Removing gates from it would change which clock feeds their
+  registers, which this release does not do, and at full load most units are busy, so a gate above
+  them (an RTL change) would stay open too. Measured later (clock gating record of release 1.3): a
+  gate per unit would be open in 66 to 97% of the workload's cycles (17% for the line-buffer
+  controller's 18 gates), but parents over rarely loaded banks are open in under 16%, and such a
+  hierarchy took 1.41 mW off the clock estimate at the tree stage, which reaches the goal only
+  within the estimate's spread. The gated part that remains is mostly the busy banks (ALF pipeline
+  and lanes, SAO's output store and the ALF windows, 1.3 mW).
 - Standard-cell power, 16.967 mW against at most 15.722 mW, for the same reason: the clock saved
   0.39 mW of the 1.71 mW that the goal needs, and 1.245 mW are still missing. Where the rest goes,
   from the instance table of sign-off's power check in the release run of 6e7a4ec, with the cells
