@@ -208,6 +208,8 @@ Not done
   functional check.
 - The parents' assertions were seen to fail on a narrowed enable only for the two round-2 parents of
   the deblocking unit. The others passed every bench case and were not tried on a bad enable.
+- Round 2's tree stage counted 210 registers on ports against the mean arrival, where round 1
+  counted 226 and release 1.2 225. The cause was not looked into.
 - The clock plan in the specification and its design review were not written, since the work
   stopped before the RTL change.
 
@@ -223,3 +225,11 @@ On a clean checkout of the commit that adds this record, with ``build`` empty:
   of it the activity run). ``CLOCK_ESTIMATE_TREE_VT=SL CLOCK_TREE_VT_SCOPE=feed`` adds the feed
   what-if, and ``CLOCK_TREE_VT=SL CLOCK_TREE_VT_SCOPE=feed make cts BASE_BUILD=build/feed`` builds the
   feed in SLVT for its arrival (without the scope, the feed and core tree).
+
+Checks of main
+--------------
+
+``make eco`` on main at 97dea32, which carries the estimate's scripts but the RTL and flow of
+release 1.2, gave the routed DEF of release 1.2 again (its SHA-256 without the writer's comment
+line begins ae109fb7bb5fae7e). ``bash .ci/run`` in a clean clone of 97dea32 with an empty home folder
+and 8 threads ended ``7 passed, 0 failed`` after 6 min 55 s on 2026-12-22.
