@@ -26,14 +26,14 @@ idle        40,736  0.21%               0.03%             0.04%                 
 pace        40,046  43.41%              5.00%             0.23%                  1.60%
 ==========  ======  ==================  ================  =====================  =====================
 
-The core clock also drives 397 registers and the clock buffers of the nine SRAMs without a gate.
-245 of the registers are written in every cycle (no enable in the RTL), so their load condition is
-true whenever the core clock runs. The other 152 have an enable that synthesis kept as a hold
+The core clock also drives 397 registers and the clock buffers of the nine SRAMs without a gate. 245
+of the registers are written in every cycle (no enable in the RTL), so their load condition is true
+whenever the core clock runs. The other 152 have an enable that synthesis kept as a hold
 multiplexer, in banks of one to four bits per enable. We did not measure those conditions one by
 one: synthesis allowed to gate enables of any width (``SYNTH_GATE_MIN_BITS=1``) gated only six of
-them, behind three gates open in 0.06% of cycles, and a gate's clock pin (2.19 fF at TT) outweighs
-the clock pins of four registers (0.47 fF each) whatever its share. None of these registers was
-moved.
+them, two bits each behind three gates open in 0.06 to 3.8% of cycles, and a gate's clock pin (2.19
+fF at TT) outweighs the clock pins of four registers (0.47 fF each) whatever its share. None of
+these registers was moved.
 
 Candidates
 ----------
