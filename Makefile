@@ -488,6 +488,23 @@ eco:
 footprint:
 	python3 scripts/check_footprint.py $(VIEWS)/$(DESIGN).lef views/footprint_1_1.lef
 
+# PATCHED COPY
+# The change of function of release 1.4 stands in eco/ as patches. They are applied to a copy of
+# the RTL, the testbenches and the model, so that rtl/ and tb/ keep building the base layout. The
+# copy's design description names the patched files and the project's own test cases.
+PATCHED = build/patched
+PATCHES = $(sort $(wildcard eco/*.patch))
+
+.PHONY: patched
+patched: $(PATCHED)/design.json
+$(PATCHED)/design.json: $(PATCHES) $(RTL_FILES) $(wildcard tb/*.sv model/*.py) design.json scripts/patched_design.py
+	rm -rf $(PATCHED)
+	mkdir -p $(PATCHED)
+	cp -r rtl tb model $(PATCHED)/
+	for patch in $(PATCHES); do patch -s -p1 -d $(PATCHED) --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 scripts/patched_design.py design.json $(PATCHED) > $@.part
+	mv $@.part $@
+
 # SIGN-OFF
 # make signoff rebuilds the block from the RTL to the GDS, runs the ECO stage and signs off its
 # build. It runs the project's own checks and the sign-off command, then times the worst paths and
