@@ -23,6 +23,12 @@ FLOW_OPTIONS = -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 FLOW = $(MAKE) --no-print-directory $(FLOW_OPTIONS)
 FLOW_SCRIPT = $(FLOW) run RUN_SCRIPT=
 
+# SPARE MAPPING
+# The new logic of a change of function, on the kinds of the spare cells alone (RVT)
+ECO_MAP = ECO_LIBS="$(filter-out %SEQ_RVT_SS_nldm_220123.lib,$(filter %RVT_SS_nldm_211120.lib.gz %RVT_SS_nldm_220122.lib.gz,$(SLOW_LIBS)))" \
+  ECO_CELLS="$(SPARE_LOGIC)" ECO_CONE=$(METAL_EDITS)/cone.v ECO_MAPPED=$(METAL_EDITS)/mapped.v.part \
+  $(GATESYN) tools/eco_map.tcl
+
 # EQUIVALENCE
 EQUIVALENCE = THREADS=$(THREADS) LANES=$(LANES) tools/equivalence.sh
 
