@@ -15,8 +15,19 @@ ECO_BUILD ?= build/eco
 ifeq ($(ECO),1)
 BUILD ?= $(ECO_BUILD)
 endif
+# ECO=metal selects the build of the change of function of release 1.4, a metal-only ECO on the
+# routed base that ECO=1 gives. Its synthesis reads the patched copy of the RTL (make patched).
+METAL_BUILD ?= build/metal
+PATCHED = build/patched
+DESIGN_FILE = design.json
+BENCH_DIR = tb
+ifeq ($(ECO),metal)
+BUILD ?= $(METAL_BUILD)
+DESIGN_FILE = $(PATCHED)/design.json
+BENCH_DIR = $(PATCHED)/tb
+endif
 BUILD ?= $(BASE_BUILD)
-RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))['files']))" 2>/dev/null)
 
 # KIT
 KIT = $(FLOW_HOME)/platforms/asap7
@@ -44,8 +55,8 @@ RESULTS = $(BUILD)/results/asap7/$(DESIGN)/base
 REPORTS = $(BUILD)/reports/asap7/$(DESIGN)/base
 FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/m7_reservation.tcl \
   flow/post_floorplan.tcl flow/scan.tcl flow/pdn.tcl tools/placement.tcl
-PLACE_SCRIPTS = flow/post_global_place.tcl flow/post_detail_place.tcl flow/density.tcl
-CTS_SCRIPTS = flow/route.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_report.tcl constraints/func.sdc \
+PLACE_SCRIPTS = flow/spares.mk flow/spares.tcl flow/post_global_place.tcl flow/post_detail_place.tcl flow/density.tcl
+CTS_SCRIPTS = flow/spares.tcl flow/route.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_report.tcl constraints/func.sdc \
   tools/clock_tree.tcl
 
 include tools/tools.mk
@@ -107,7 +118,7 @@ unit-cells:
 	awk '/^=== /{unit=$$2} /cells$$/ && unit {printf "%-18s %8d cells %10.1f um2\n", unit, $$1, $$2; unit=""}' \
 	  $(BUILD)/units/cell_usage.txt | tee $(BUILD)/units/cells_by_unit.txt
 
-ifneq ($(ECO),1)
+ifeq ($(ECO),)
 $(RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(STAMPS)/1_synth
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
@@ -142,7 +153,7 @@ $(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(STAMPS)/finish
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 	$(FLOW) do-gds
 
-else
+else ifeq ($(ECO),1)
 # ECO STAGE
 # The ECO reads a copy of the routed database, edits it, routes the nets that it touched and
 # saves the result as the fill stage of its own build. The flow's report and GDS steps then
@@ -163,6 +174,64 @@ $(RESULTS)/6_1_fill.odb: $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.spe
 	  $(BASE_RESULTS)/6_final.def $(ECO_START)
 	cp $(BASE_RESULTS)/scan_chains.txt $(RESULTS)
 	$(FLOW_SCRIPT)flow/eco.tcl ECO_START=$(abspath $(ECO_START)) $(ECO_SETTINGS) RUN_LOG_NAME_STEM=eco
+
+$(RESULTS)/6_final.def: $(RESULTS)/6_1_fill.odb
+	$(FLOW) do-6_report
+	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(FLOW) do-gds
+
+else ifeq ($(ECO),metal)
+# METAL-ONLY ECO
+# The patched RTL is synthesized, the logic that it adds to the routed base is found by proof
+# against the base's nets and mapped onto the kinds of the spare cells, and the stage puts the
+# mapped cells on spares near the logic they join and routes the nets that it touched. No cell is
+# added, removed, moved or resized, so the stage writes no fill. The report and GDS steps then
+# write the final database.
+METAL_BASE = $(ECO_BUILD)/results/asap7/$(DESIGN)/base
+METAL_EDITS = $(BUILD)/edits
+METAL_START = $(BUILD)/start
+METAL_SETTINGS = ECO_HOLD_FLOOR=10
+PORT_VIEW_ARGS = --least-hold-room 5
+include flow/spares.mk
+SPARE_LOGIC = $(filter-out TIEHI% TIELO% HB%,$(filter %_ASAP7_75t_R,$(SPARE_CELLS)))
+$(eval $(call stamp,$(STAMPS)/metal,flow/metal_eco.tcl flow/route_held.tcl flow/metal_db.tcl \
+  scripts/eco/hold_wires.py constraints/func.sdc flow/spares.mk \
+  $(sort $(wildcard $(ECO_BUILD)/stamps/*)),$(FLOW_SETTINGS) $(METAL_SETTINGS)))
+
+$(METAL_EDITS)/cone.v: $(SYNTH_NETLIST) $(METAL_BASE)/6_final.v $(METAL_BASE)/6_final.def eco/registers.txt \
+  scripts/eco/cone.py
+	mkdir -p $(METAL_EDITS)
+	python3 scripts/eco/cone.py --base $(METAL_BASE)/6_final.v --base-def $(METAL_BASE)/6_final.def \
+	  --patched $(SYNTH_NETLIST) --liberty $(SLOW_LIBS) --registers eco/registers.txt --hold scan_en=0 \
+	  --module $@.part --plan $(METAL_EDITS)/plan.json | tee $(METAL_EDITS)/cone.txt
+	mv $@.part $@
+
+$(METAL_EDITS)/mapped.v: $(METAL_EDITS)/cone.v tools/eco_map.tcl
+	$(ECO_MAP) > $(METAL_EDITS)/map.log 2>&1 || (tail -20 $(METAL_EDITS)/map.log; exit 1)
+	mv $@.part $@
+
+$(METAL_EDITS)/edits.txt: $(METAL_EDITS)/mapped.v scripts/eco/spare_plan.py
+	python3 scripts/eco/spare_plan.py --mapped $< --plan $(METAL_EDITS)/plan.json --liberty $(SLOW_LIBS) -o $@.part
+	mv $@.part $@
+
+$(RESULTS)/6_1_fill.odb: $(METAL_BASE)/6_final.odb $(METAL_BASE)/6_final.spef $(METAL_EDITS)/edits.txt $(STAMPS)/metal
+	mkdir -p $(METAL_START) $(RESULTS) $(REPORTS) $(BUILD)/logs/asap7/$(DESIGN)/base
+	cp $(METAL_BASE)/6_final.odb $(METAL_BASE)/6_final.spef $(METAL_BASE)/6_final.sdc $(METAL_BASE)/6_final.def \
+	  $(METAL_START)
+	cp $(METAL_BASE)/scan_chains.txt $(RESULTS)
+	$(FLOW_SCRIPT)flow/metal_eco.tcl ECO_START=$(abspath $(METAL_START)) ECO_EDITS=$(abspath $(METAL_EDITS))/edits.txt \
+	  ECO_EDITED=$(abspath $(METAL_EDITS))/edited.def ECO_TOUCHED=$(abspath $(METAL_EDITS))/touched.txt \
+	  $(METAL_SETTINGS) RUN_LOG_NAME_STEM=metal_eco
+	python3 scripts/eco/hold_wires.py special $(METAL_EDITS)/edited.def --touched $(METAL_EDITS)/touched.txt \
+	  --tech-lef $(TECH_LEF) -o $(METAL_EDITS)/held.def
+	$(FLOW_SCRIPT)flow/route_held.tcl HELD_DEF=$(abspath $(METAL_EDITS))/held.def \
+	  HELD_ROUTED_DEF=$(abspath $(METAL_EDITS))/held_routed.def RUN_LOG_NAME_STEM=route_held
+	python3 scripts/eco/hold_wires.py splice $(METAL_EDITS)/edited.def --routed $(METAL_EDITS)/held_routed.def \
+	  --touched $(METAL_EDITS)/touched.txt -o $(METAL_EDITS)/metal.def
+	$(FLOW_SCRIPT)flow/metal_db.tcl METAL_DEF=$(abspath $(METAL_EDITS))/metal.def RUN_LOG_NAME_STEM=metal_db
+	cp $(METAL_BASE)/6_final.sdc $(RESULTS)/6_1_fill.sdc
 
 $(RESULTS)/6_final.def: $(RESULTS)/6_1_fill.odb
 	$(FLOW) do-6_report
@@ -259,7 +328,7 @@ scan-shift:
 	  $(SCAN_SHIFT_ARGS)
 
 reset-unknown:
-	python3 scripts/reset_unknown.py --netlist $(RESULTS)/6_final.v --testbench tb/reset_unknown_tb.sv \
+	python3 scripts/reset_unknown.py --netlist $(RESULTS)/6_final.v --testbench $(BENCH_DIR)/reset_unknown_tb.sv \
 	  --models $(GATE_MODELS) --work $(SIM_WORK)/reset_unknown --simulator "$(call gate_sim,reset_unknown_tb)" \
 	  $(RESET_UNKNOWN_ARGS)
 
@@ -322,7 +391,7 @@ cell-figures: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/figures.tcl fl
 # the flow's settings without its thread count, because they run on one thread.
 FIGURE_STAMPS = $(FIGURES)/stamps
 $(eval $(call stamp,$(FIGURE_STAMPS)/bench,scripts/figures/cell_models.py scripts/figures/activity.sv \
-  tb/crepe_ilf_tb.sv $(GATE_MODELS),$(FIGURE_SIM_SETTINGS) $(KIT)))
+  $(BENCH_DIR)/crepe_ilf_tb.sv $(GATE_MODELS),$(FIGURE_SIM_SETTINGS) $(KIT)))
 $(eval $(call stamp,$(FIGURE_STAMPS)/activity,,$(FIGURE_SIM_ARGS)))
 $(eval $(call stamp,$(FIGURE_STAMPS)/power,flow/figures_power.tcl,\
   $(TYPICAL_LIBS) $(filter-out NUM_CORES=%,$(FLOW_SETTINGS))))
@@ -332,7 +401,7 @@ $(FIGURE_SIM_DIR)/bench: $(RESULTS)/6_final.v $(FIGURE_STAMPS)/bench
 	python3 scripts/figures/cell_models.py $(KIT)/verilog/stdcell/asap7sc7p5t_*.v \
 	  --skip ICGx1_ASAP7_75t_R --skip ICGx5_ASAP7_75t_R -o $(FIGURES)/cells.v
 	$(FIGURE_SIM_COMPILE) $(FIGURES)/cells.v $(GATE_MODELS) $< \
-	  scripts/figures/activity.sv tb/crepe_ilf_tb.sv > $(FIGURES)/sim_build.log 2>&1 \
+	  scripts/figures/activity.sv $(BENCH_DIR)/crepe_ilf_tb.sv > $(FIGURES)/sim_build.log 2>&1 \
 	  || (tail -20 $(FIGURES)/sim_build.log; exit 1)
 
 $(FIGURES)/%.saif: $(FIGURE_SIM_DIR)/bench $(FIGURE_STAMPS)/activity
@@ -365,7 +434,7 @@ $(TREE_FIGURES)/sim/bench: $(TREE_FIGURES)/4_cts.v $(FIGURE_STAMPS)/bench
 	python3 scripts/figures/cell_models.py $(KIT)/verilog/stdcell/asap7sc7p5t_*.v \
 	  --skip ICGx1_ASAP7_75t_R --skip ICGx5_ASAP7_75t_R -o $(TREE_FIGURES)/cells.v
 	$(FIGURE_SIM_COMPILE) $(TREE_FIGURES)/cells.v $(GATE_MODELS) $< \
-	  scripts/figures/activity.sv tb/crepe_ilf_tb.sv > $(TREE_FIGURES)/sim_build.log 2>&1 \
+	  scripts/figures/activity.sv $(BENCH_DIR)/crepe_ilf_tb.sv > $(TREE_FIGURES)/sim_build.log 2>&1 \
 	  || (tail -20 $(TREE_FIGURES)/sim_build.log; exit 1)
 
 .PRECIOUS: $(TREE_FIGURES)/workload.saif
@@ -400,7 +469,7 @@ $(GATING)/sim/bench: $(GATING)/gates.json $(FIGURE_STAMPS)/bench
 	python3 scripts/figures/cell_models.py $(KIT)/verilog/stdcell/asap7sc7p5t_*.v \
 	  --skip ICGx1_ASAP7_75t_R --skip ICGx5_ASAP7_75t_R -o $(GATING)/cells.v
 	$(FIGURE_SIM_COMPILE) $(GATING)/cells.v $(GATE_MODELS) $(SYNTH_NETLIST) $(GATING)/enable_monitor.sv \
-	  tb/crepe_ilf_tb.sv > $(GATING)/sim_build.log 2>&1 || (tail -20 $(GATING)/sim_build.log; exit 1)
+	  $(BENCH_DIR)/crepe_ilf_tb.sv > $(GATING)/sim_build.log 2>&1 || (tail -20 $(GATING)/sim_build.log; exit 1)
 
 $(GATING)/enables_%.txt: $(GATING)/sim/bench $(FIGURE_STAMPS)/activity
 	$(GATING)/sim/bench $(FIGURE_SIM_ARGS) +test=$* +period_ns=0.943 +enables=$@.part > $(GATING)/$*.log 2>&1 \
@@ -481,6 +550,11 @@ eco:
 	$(MAKE) --no-print-directory ECO= BUILD=$(BASE_BUILD) THREADS=$(THREADS) gds
 	$(MAKE) --no-print-directory ECO=1 BUILD=$(ECO_BUILD) THREADS=$(THREADS) gds
 
+# make metal-eco builds the base as make eco does, then the change of function on it.
+.PHONY: metal-eco
+metal-eco: eco patched
+	$(MAKE) --no-print-directory ECO=metal BUILD=$(METAL_BUILD) THREADS=$(THREADS) gds
+
 # FOOTPRINT
 # The LEF of the block keeps the outline and the pins of release 1.1, whose SIZE and PIN
 # sections stand in views/footprint_1_1.lef.
@@ -492,7 +566,6 @@ footprint:
 # The change of function of release 1.4 stands in eco/ as patches. They are applied to a copy of
 # the RTL, the testbenches and the model, so that rtl/ and tb/ keep building the base layout. The
 # copy's design description names the patched files and the project's own test cases.
-PATCHED = build/patched
 PATCHES = $(sort $(wildcard eco/*.patch))
 
 .PHONY: patched
@@ -541,6 +614,17 @@ define run_signoff
 	echo "make signoff: every step passed"
 endef
 
-.PHONY: signoff
+# The base is signed off first, then the change of function on it. Two whole sign-off runs do not
+# fit in memory side by side.
+.PHONY: signoff signoff-base signoff-eco
 signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-base || failed="$$failed base"; \
+	$(MAKE) --no-print-directory signoff-eco || failed="$$failed eco"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+signoff-base:
 	$(call run_signoff,eco,ECO=1 BUILD=$(ECO_BUILD),signoff/$(DESIGN).toml,$(ECO_BUILD))
+
+signoff-eco:
+	$(call run_signoff,metal-eco,ECO=metal BUILD=$(METAL_BUILD),signoff/$(DESIGN)_eco.toml,$(METAL_BUILD))

@@ -618,3 +618,82 @@ changes need a reason from a report, a review or a failing test.
   straps.
 - One in three M7 tracks, evenly spread, is blocked for the decoder's DRAM buses. Signals route on M2
   to M7.
+
+Spare cells
+-----------
+
+The base layout carries spare cells, so that a change of the control logic after the base layers
+are frozen costs only new metal and vias. They serve only such changes, do not count toward the
+planned size, and take at most 2% of the standard-cell area.
+
+The kinds follow from what a change of this RTL's control logic needs. A register's load condition
+or a state machine's next state is an AND-OR term of a few signals (NAND, NOR, AOI21, OAI21, the
+three-input NAND and NOR). A bit of a read multiplexer is an AOI22 and an inverter. A constant comes
+from a tie cell. A counter of a few bits needs flops, an exclusive OR per bit and a gate for its
+enable. The buffer and the delay cell mend the hold of a new path. The counts of the two-input
+gates, the inverters and the AND-OR gates are set so that a counter of three bits with its enable,
+mapped onto these kinds, fits into one cluster. Each cluster holds:
+
+====================  =====  ==========================================================
+Cell (RVT)            Count  Use
+====================  =====  ==========================================================
+``SDFHx1``            4      scan flops, for new state or a counter
+``ICGx5``             1      clock gate of the cluster's flops
+``NAND2x1``           3      AND and OR terms
+``NOR2x1``            3
+``INVx1``             3
+``NAND3x1``           1      three-input terms, next state
+``NOR3x1``            1
+``AOI21x1``           2      load conditions, hold multiplexers, carries
+``OAI21x1``           2
+``AOI22x1``           1      a bit of a read multiplexer
+``XOR2x1``            2      counter bits, compares
+``XNOR2x1``           1
+``BUFx2``             1      hold of a new path, a long wire
+``HB1xp67``           1      hold of a new path
+``TIEHIx1``           1      a constant 1
+``TIELOx1``           1      ties the cluster's inputs, a constant 0
+====================  =====  ==========================================================
+
+That is 28 cells and 4.1 um2 a cluster. Clusters stand at the points of a square grid of 40 um
+pitch over the core (7 x 7 points, 35.8 um apart). A point that falls on a macro, halo included,
+moves straight to the nearest edge of that macro that opens onto the core, and a point within
+20 um of one already taken is dropped. On this floorplan that gives 39 clusters, 1,092 cells and
+160 um2, 0.8% of the standard-cell area, with a cluster in the band, in every channel and in the
+south gap. The rule that the layout must meet is that every flop of the block has a spare clock
+gate within 32 um, so that a changed cone stays close to the unit whose registers it joins.
+
+Every input of a spare's logic cells and the flops' D pins hang on the cluster's ``TIELOx1``, and
+every logic output is left open. The flops are scan flops like every other, with SE on ``scan_en``,
+stitched into the chains by location, and clocked by the cluster's gate. The gate's clock pin is a
+sink of the core clock's tree, its test enable is ``scan_en``, and its enable is the core reset
+(the inverted output of the root's reset register). In ``func`` the gate is closed but while the
+core is in reset, so the flops load the tie then and hold 0, and their clock costs only the gate's
+own pin. A gate whose enable were tied low would leave its flops at their power-up value for good,
+which no equivalence proof can decide. In ``shift`` the gate opens and the flops shift with their
+chain. A change gives a spare flop its enable by moving the gate's enable to the new condition,
+which must open it during reset as every gate of this design does. A flop that must load in every
+cycle gets the gate's enable on the cluster's ``TIEHIx1``. A cluster's four flops share one enable,
+so a change that needs two enables takes two clusters.
+
+The spares are placed after global placement and before the scan chains are stitched, by a script
+that finds the macros, the core clock, the reset register and ``scan_en`` by query. Detailed
+placement then moves them onto legal sites. They are kept from repair, resizing and removal by the
+don't-touch mark. The flops and the gate take it off while the clock tree is built, because the
+tree builder rewires their clock pins, and get it back before timing repair. The ECO stage of
+release 1.2 does not touch them.
+
+The spares' cost was stated before the base was laid out:
+
+- Clock network power at TT in the workload: 39 closed gates on the core clock, each with a 2.19 fF
+  clock pin, about 2 fF of wire and 0.3 uW of internal power, and their share of the tree's buffers,
+  together about 0.12 mW. The flops behind the closed gates are not clocked.
+- Standard-cell power: the same 0.12 mW, and leakage under 0.001 mW. The reset net that reaches the
+  gates does not toggle in the workload.
+- Mean ``clk`` arrival at SS: 156 flops behind leaf gates, which the tree builder balances against
+  the rest, less than 1 ps on the mean.
+
+The project's figures count the spares among the cells, and give apart the spare count and area,
+the cell count and SLVT share without them, the utilization without them, the flops behind clock
+gates without them, the spare flops in the chains and the farthest flop from a spare gate
+(``make cell-figures``).

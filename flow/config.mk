@@ -50,6 +50,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/post_detail_place.tcl
 
+# SPARE CELLS
+# Kinds, counts and grid of the spare clusters stand in a file of their own, which the ECO
+# stage reads too.
+include flow/spares.mk
+
 # ROUTING LAYERS
 # M8 and M9 carry power only. One in three M7 tracks is left to the decoder's buses.
 export MIN_ROUTING_LAYER = M2

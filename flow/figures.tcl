@@ -49,12 +49,79 @@ puts [format "FIGURE cells %d: RVT %d, LVT %d, SLVT %d" $cells [dict get $flavou
 puts [format "FIGURE slvt_pct %.1f (at most 35)" $slvt_share]
 if {$slvt_share > 35.0} { lappend failures [format "SLVT cells are %.1f%% of cells" $slvt_share] }
 
+# SPARE CELLS
+# Spares count among the cells above. They are also given apart, with the figures that they
+# change, and every flop of the logic must have a spare cluster within the reach that the
+# specification states (section Spare cells).
+set spare_kinds {}
+set spare_area 0.0
+set spare_flavours {R 0 L 0 SL 0}
+set spare_gates {}
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set master [$inst getMaster]
+  dict incr spare_kinds [$master getName]
+  set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} { dict incr spare_flavours $flavour }
+  if {[string match ICG* [$master getName]]} { lappend spare_gates [$inst getLocation] }
+  if {[$master isSequential] && ![string match ICG* [$master getName]]} { incr spare_flops }
+}
+set spares [tcl::mathop::+ {*}[dict values $spare_kinds]]
+puts [format "FIGURE spare_cells %d in %d clusters, %.1f um2, %.2f%% of the logic cells' area (at most 2)" \
+  $spares [llength $spare_gates] $spare_area [expr {100.0 * $spare_area / $logic_area}]]
+dict for {kind count} $spare_kinds { puts [format "FIGURE spare_kind %-22s %4d" $kind $count] }
+puts [format "FIGURE cells_without_spares %d, SLVT %.1f%%" [expr {$cells - $spares}] \
+  [expr {100.0 * ([dict get $flavours SL] - [dict get $spare_flavours SL]) / ($cells - $spares)}]]
+if {$spares == 0} { lappend failures "the block has no spare cells" }
+if {$spare_area > 0.02 * $logic_area} { lappend failures "spare cells take more than 2% of the logic cells' area" }
+
+set reach [expr {$::env(SPARE_REACH) * $micron}]
+set farthest 0.0
+set farthest_flop ""
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+  if {[string match spare_* [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  set nearest ""
+  foreach point $spare_gates {
+    set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
+    if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+  }
+  if {$nearest ne "" && $nearest > $farthest} {
+    set farthest $nearest
+    set farthest_flop [$inst getName]
+  }
+}
+puts [format "FIGURE spare_reach %.1f um from the farthest flop (%s) to a spare clock gate (at most %s)" \
+  [expr {$farthest / $micron}] $farthest_flop $::env(SPARE_REACH)]
+if {$farthest > $reach} { lappend failures "flop $farthest_flop has no spare cluster within $::env(SPARE_REACH) um" }
+
+# SCAN CHAINS
+set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt]
+set chain_lengths {}
+set chain_spares {}
+while {[gets $chain_file line] >= 0} {
+  if {[regexp {^chain (\d+) (\S+) (\d+)} $line -> chain clock length]} {
+    dict set chain_lengths $chain $length
+    dict set chain_spares $chain 0
+  } elseif {[string match spare_* $line]} {
+    dict incr chain_spares $chain
+  }
+}
+close $chain_file
+set longest [tcl::mathfunc::max {*}[dict values $chain_lengths]]
+puts [format "FIGURE scan_chains %d, longest %d flops (at most 1200), %d spare flops among them" \
+  [dict size $chain_lengths] $longest [tcl::mathop::+ {*}[dict values $chain_spares]]]
+if {$longest > 1200} { lappend failures "a scan chain has $longest flops" }
+
 # UTILIZATION OUTSIDE THE MACROS
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $micron / $micron}]
 set free_area [expr {$core_area - $macro_area}]
 puts [format "FIGURE utilization_pct %.1f (logic cells %.0f um2 in %.0f um2 of core outside %d macros)" \
   [expr {100 * $logic_area / $free_area}] $logic_area $free_area [llength $macros]]
+puts [format "FIGURE utilization_without_spares_pct %.1f" [expr {100 * ($logic_area - $spare_area) / $free_area}]]
 puts [format "FIGURE utilization_with_taps_pct %.1f" [expr {100 * ($logic_area + $tap_area) / $free_area}]]
 
 # FLOPS BEHIND CLOCK GATES
@@ -122,6 +189,9 @@ puts [format "FIGURE macros_clk %d, %d behind clock gates" \
   [expr {[count $counts "macro clk 0"] + [count $counts "macro clk 1"]}] [count $counts "macro clk 1"]]
 puts [format "FIGURE gated_flops_pct %.1f (%d of %d flops of both domains, gated from clk; at least 90)" \
   [expr {100.0 * $gated / $flops}] $gated $flops]
+puts [format "FIGURE gated_flops_without_spares_pct %.1f (%d of %d)" \
+  [expr {100.0 * ($gated - $spare_flops) / ($flops - $spare_flops)}] [expr {$gated - $spare_flops}] \
+  [expr {$flops - $spare_flops}]]
 if {[dict size $stops]} { lappend failures "clock walk stopped at cells it does not pass: $stops" }
 if {[llength $unreached]} {
   lappend failures "[llength $unreached] sequential cells reached from no clock port, first [lindex $unreached 0]"

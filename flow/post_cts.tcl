@@ -86,6 +86,11 @@ while {[llength $pending]} {
 foreach net $trunk { assign_ndr -ndr clock_trunk -net [$net getName] }
 utl::info FLW 943 "Trunk rule on [llength $trunk] clock nets."
 
+# SPARES
+# The tree stands, so the spare flops and gates are kept from repair again.
+source flow/spares.tcl
+protect_spares 1
+
 # CONSTRAINTS WITH THE TREE BUILT
 # Port delays now count from the mean clock arrival at the registers.
 set ::clock_tree_built 1

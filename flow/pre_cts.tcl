@@ -1,4 +1,6 @@
 set block [ord::get_db_block]
+source flow/spares.tcl
+protect_spares 0 clocked
 
 # SRAM CLOCK PINS
 # The SRAMs come off their clock net while the tree is built, because the tree builder would
