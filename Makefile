@@ -64,7 +64,7 @@ include tools/figures.mk
 include tools/sim.mk
 
 .PHONY: synth unit-cells floorplan place cts global-route route gds final-timing checks timing equivalence \
-  early floorplan-check picture routed-picture clock-picture density-map clean
+  early floorplan-check picture routed-picture clock-picture spare-picture density-map clean
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_NETLIST)
@@ -304,6 +304,10 @@ routed-picture: $(BUILD)/$(DESIGN)_final.def
 clock-picture: $(BUILD)/$(DESIGN)_final.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/$(DESIGN)_clock.png \
 	  openroad -no_splash -gui -exit flow/clock_picture.tcl
+
+spare-picture: $(BUILD)/$(DESIGN)_final.def flow/spare_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/$(DESIGN)_spares.png \
+	  openroad -no_splash -gui -exit flow/spare_picture.tcl
 
 density-map: $(BUILD)/$(DESIGN)_final.def
 	QT_QPA_PLATFORM=offscreen DENSITY_DEF=$< DENSITY_PNG=$(BUILD)/$(DESIGN)_density.png \
@@ -586,7 +590,7 @@ $(PATCHED)/design.json: $(PATCHES) $(RTL_FILES) $(wildcard tb/*.sv model/*.py) d
 # and the target fails if any step did.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS = gds final-timing routed-picture clock-picture density-map views lef-tracks footprint port-views \
+SIGNOFF_STEPS = gds final-timing routed-picture clock-picture spare-picture density-map views lef-tracks footprint port-views \
   scan-shift reset-unknown cell-figures
 SIGNOFF_AFTER = worst-paths clock-breakdown
 

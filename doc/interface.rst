@@ -6,6 +6,7 @@ side information enter on the west edge from the reconstruction partition, filte
 the east edge for the frame-store writer, and the register ring, the clocks, the resets and the scan
 pins sit on the south edge. This document gives what can be seen at those pins, in enough detail for a
 testbench to check it. How the block computes its output is given in the Crepe-ILF specification.
+The block described here is release 1.4, whose RTL is ``rtl/`` with the patches in ``eco/`` applied.
 
 Ports
 -----
@@ -368,9 +369,10 @@ them. A ring reset leaves every register as it is.
 ======== ================= ====== ============== ====================================================
 Address  Name              Access Reset value    Contents
 ======== ================= ====== ============== ====================================================
-0x00     ID                RO     0x494C_4601    constant, "ILF" and version 1
+0x00     ID                RO     0x494C_4602    constant, "ILF" and version 2
 0x04     CTRL              RW     0x0000_0000    bit 0 hold, bit 1 clear errors
-0x08     STATUS            RO     0x0000_0000    bit 0 tag error, bit 1 side error, bit 2 busy
+0x08     STATUS            RO     0x0000_0000    bit 0 tag error, bit 1 side error, bit 2 busy,
+                                                  bit 3 halted
 0x0C     STALL_COUNT       RO     0x0000_0000    output stall cycles
 0x10     CTU_COUNT         RO     0x0000_0000    CTUs output
 0x14     PICTURE_COUNT     RO     0x0000_0000    pictures output, in bits 15:0
@@ -390,9 +392,18 @@ Bit   Name             Access   Meaning
 
 With ``hold`` set, the block completes the CTU it has started and starts no other, so ``rec_ready``
 falls once the input buffer is full. Side words are still taken until the buffers behind
-``side_ready`` are full. The passes already started run to the end of their output. Clearing ``hold``
-lets the block go on where it stopped. Every write to CTRL sets ``hold`` to bit 0 of its data, also a
-write that clears the errors.
+``side_ready`` are full. The passes already started run to the end of their output, and STATUS
+``halted`` then reads 1. Clearing ``hold`` lets the block go on where it stopped. Every write to CTRL
+sets ``hold`` to bit 0 of its data, also a write that clears the errors.
+
+A halted block has not output every sample it has taken. A pass outputs the ALF region of its CTU,
+which the Crepe-ILF specification gives in section Processing order, and that region is shifted up and
+left against the CTU. The rightmost 8 columns and the lowest 4 rows of a started CTU in each plane
+therefore belong to the passes of the CTUs to its right and below, and they stay in the block while it
+is halted. The lowest 4 rows of the CTUs in the row above, from the CTU above-right of the last started
+one on, stay as well, because the passes below them have not started.
+Columns in the last CTU column and rows in the last CTU row of a picture are output in the CTU's own
+pass, so nothing of a picture stays once its last CTU has been output.
 
 STATUS:
 
@@ -402,6 +413,7 @@ Bit   Name             Meaning
 0     ``tag_error``    a tag error has occurred since the last clear or core reset
 1     ``side_error``   a side word with a bad type has occurred since then
 2     ``busy``         the core holds part of a picture or an input beat or word
+3     ``halted``       ``hold`` is set and every pass that the block has started has left
 ===== ================ ===================================================================
 
 ``busy`` is 1 from the time the first word of a picture header is taken until the last beat of that
@@ -409,13 +421,43 @@ picture has transferred on ``flt_``, and while any beat or side word waits in th
 from at most 64 cycles of ``clk`` after every picture taken has been output in full and the input
 buffers are empty.
 
+``halted`` is 1 while ``hold`` is set and the last beat of every pass that the block has started has
+transferred on ``flt_``, which leaves the output FIFO, the spare entry and the output register empty. A
+pass starts when its CTU starts the tag check (Tag check under Sample input). Beats and side words that
+wait in the input buffers, and CTUs whose records have arrived but that have not started, do not keep
+``halted`` at 0. ``halted`` does not follow ``busy``. A block halted in mid-picture reads STATUS
+0x0000_000C, and a block halted with nothing taken reads 0x0000_0008.
+
+``halted`` rises at the later of two rising edges of ``clk``: the edge at which the core takes the
+write that sets ``hold``, and the edge at which the last beat of the last started pass transfers. A
+read that samples at that edge returns 0, and a read that samples at any later edge returns 1. If
+nothing is started when ``hold`` is set, a read sent after the response to that write therefore
+returns 1. ``halted`` falls at the edge at which the core takes a write that clears ``hold``, so a read
+sent after the response to that write returns 0. It reads 0 after a core reset, which clears ``hold``.
+
 STALL_COUNT counts the cycles of ``clk`` in which ``flt_valid`` is high and ``flt_ready`` is low.
-CTU_COUNT counts passes whose last beat has transferred on ``flt_``, and PICTURE_COUNT counts pictures
-whose last beat has transferred. The counts wrap at 2^32 and 2^16 and are cleared only by a core reset.
+
+CTU_COUNT and PICTURE_COUNT count inside the block, ahead of the port. CTU_COUNT steps at the edge
+after the one that writes the last beat of a pass into the output FIFO. PICTURE_COUNT steps at the edge
+that writes the last beat of a picture's last pass into the output FIFO, one edge before CTU_COUNT
+steps for that pass. At these edges at most 10 beats of the pass, its last beat included, are still in
+the block (8 in the output FIFO, the spare entry and the output register, for ``LANES`` = 2). Every
+pass has more than 10 beats, so a count is at most one ahead of the passes or pictures that have left.
+With ``flt_ready`` high from the step on, the last beat transfers at most 10 cycles of ``clk`` after
+CTU_COUNT steps and at most 11 cycles after PICTURE_COUNT steps. While the writer stalls, the lead
+lasts as long as the stall. Whenever ``halted`` reads 1, both counts equal the passes and pictures that
+have left on ``flt_``.
+
+We left the counts where they are. Counting at the port would need a marker for the end of a pass and
+of a picture through the output FIFO, the spare entry and the output register. Software that needs
+the exact count sets ``hold`` and waits for ``halted``.
+
+The counts wrap at 2^32 and 2^16 and are cleared only by a core reset.
 
 A read of a core register returns its value at one rising edge of ``clk`` between the last byte of the
 request and the first byte of the response. STALL_COUNT may lag the port by two cycles at that edge.
-All 32 bits of a register are read at the same edge.
+All 32 bits of a register are read at the same edge, so a read of STATUS at the edge at which
+``halted`` changes returns the old value of ``halted`` together with the other bits of that edge.
 
 Resets
 ------
@@ -476,6 +518,23 @@ says that their order is free.
        ``hold`` is cleared.
    * - Clear of the errors in the cycle of a new error
      - The new error stays set.
+   * - Tag or side error while halted
+     - A side word with a bad type is discarded and sets the side error as without ``hold``, because
+       the side stream is parsed while halted. The tag check runs only in a started CTU, so a damaged
+       beat that waits in the input buffer while halted is found once ``hold`` is cleared. Neither
+       error changes ``halted``.
+   * - Hold cleared and set again before the next pass starts
+     - ``halted`` falls at the edge of the clearing write. A CTU whose record has arrived and whose
+       previous CTU is complete starts at the next edge, long before a second write can arrive, so it
+       completes and ``halted`` rises again once its pass has left. If no CTU can start, ``halted``
+       rises again at the edge of the second write.
+   * - Core reset while halted
+     - The reset clears ``hold`` and ``halted``, and it drops the samples that the block held for later
+       passes with everything else it had taken. The next side word must start a picture header, as
+       given under Resets.
+   * - Ring reset while halted
+     - ``hold`` stays set and the block stays halted. The first access after the reset reads
+       ``halted`` as 1.
    * - Ring read of a count while it counts
      - The value at one edge of ``clk``, as given under Registers. The order between the read and the
        count is free.

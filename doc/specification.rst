@@ -13,6 +13,11 @@ The ports, the side-information formats and the registers are specified in the i
 document covers the processing order, the line buffers, the pipeline, clocking, reset, scan and the
 floorplan.
 
+The block described here is release 1.4. Its RTL is ``rtl/`` with the patches in ``eco/`` applied,
+which add the ``halted`` bit of STATUS and version 2 of ID (section Status and halt). The base
+layout is built from ``rtl/`` and carries spare cells (section Spare cells), and the change is a
+metal-only ECO on it.
+
 Names
 -----
 
@@ -430,6 +435,31 @@ encoder keeps c0 to c7 within -64 to 63 and c8 within 0 to 127. The coefficient 
 as signed 7-bit and c8 as signed 12-bit values (-2,048 to 2,047), which covers the encoder's range
 with a wide margin. With these widths the magnitude of the sum stays below 2^22, so a 23-bit signed
 accumulator is exact.
+
+Status and halt
+---------------
+
+STATUS bit 3, ``halted``, tells software that the block has stopped after it set ``hold``: every
+pass that the block has started has left on ``flt_``. ID reads version 2 (0x494C_4602), so software
+can tell that the bit is there. The interface document gives the bit's timing.
+
+The top level counts the open passes in three bits, ``open_passes``, on a gate of its own below the
+core clock. A pass starts when its CTU starts the tag check (``ctu_start`` from the unpacker, the pop
+of the CTU descriptor). The start is registered once (``ctu_start_q``) before it is counted, because
+the unpacker decodes it late in the cycle and the count stands elsewhere. A pass ends when its last
+beat enters the output FIFO (``pass_done`` from the packer). ``halted`` is ``hold`` together with a
+count of zero, no start in the register and an empty packer, where ``pack_busy`` covers the FIFO,
+the half beat, the spare entry and the output register. Every started pass has therefore left on
+``flt_`` exactly when ``halted`` is 1, and CTU_COUNT and PICTURE_COUNT then equal the passes and
+pictures that have left. The bench runs never saw more than two open passes, so three bits leave a
+wide margin, and two assertions check that the count neither wraps nor goes below zero. The input
+buffers and the descriptor queue are not counted, so beats and side words that wait there while
+``hold`` is set do not keep ``halted`` at 0.
+
+The count and its registered start take four flops. The start loads in every cycle and the count
+only with a start, an end or the reset, so they take the flops of two spare clusters, one gate held
+open and one on the count's enable. The registered start keeps every new path short enough for
+spare cells of the smallest size, whose clusters stand 36 um apart.
 
 Clocks, resets and modes
 ------------------------

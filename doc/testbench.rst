@@ -9,6 +9,10 @@ document, without the RTL, and it sees the block only at its ports. It uses no D
 and runs in Verilator and in the four-state simulator. A run is chosen with ``+test=NAME`` and ends
 with ``BENCH PASS`` or ``BENCH FAIL`` and the first error as its last line.
 
+The bench of release 1.4 is ``tb/crepe_ilf_tb.sv`` with ``eco/tb_crepe_ilf_tb.sv.patch`` applied, and
+it needs the RTL with the patches in ``eco/``. ``make patched`` builds both into ``build/patched``.
+Against the RTL of ``rtl/`` alone every run fails, at the first read of ID.
+
 Clocks and resets
 -----------------
 
@@ -41,7 +45,8 @@ not the one the input order gives all end the run with ``BENCH FAIL``.
 Two driver processes send the side-information words and the sample beats on valid/ready. They are
 independent, except that the first beat of a CTU waits until that CTU's record has transferred.
 Pictures follow each other with no gap. A run may insert random idle cycles on either stream, and it
-drives ``flt_ready`` high, low, or in random runs of 1 to 8 cycles.
+drives ``flt_ready`` high, low, in random runs of 1 to 8 cycles, or in long stretches (low for 300 to
+1,000 cycles, then high for 100 to 400).
 
 Checks
 ------
@@ -65,6 +70,14 @@ The checks below are active in every run.
 - At the end of a run STATUS must show the block idle and the expected error bits. CTU_COUNT and
   PICTURE_COUNT must equal the passes and pictures that left, and STALL_COUNT the cycles that the
   bench saw with ``flt_valid`` high and ``flt_ready`` low.
+- A read of CTU_COUNT or PICTURE_COUNT in mid-stream must lie between the passes (pictures) that
+  had left when the request was sent and one more than those that had left at the answer. One more is
+  accepted only while at most 10 beats of that pass (picture) are still to transfer.
+- With ``hold`` set, the bench reads STATUS until ``halted`` is 1. The output must then stand between
+  two passes, with every CTU that was input in full before the hold write out, and ``flt_valid`` must
+  stay low for 3,000 cycles. STATUS must read 0xC and both counts must equal what left. A read that
+  found ``halted`` at 0 must have ended its request no later than the last transfer on ``flt_``, because
+  ``halted`` reads 1 at every edge after that transfer.
 - A watchdog fails the run after 20,000 cycles without a transfer on any port or ring, and after
   3,000,000 cycles in all.
 
@@ -78,7 +91,8 @@ also checks the timing of the ring. A byte for another node must come back 9 ris
 edge that took it in, which is the 8-cycle pass delay plus the bench's own sampling edge. An answer
 must begin within 17 edges of the request's last byte. The register map is held in one place in the
 bench, together with the error flag (``RING_ERROR_FLAG``, header bit 7 of a response), the ID value
-and the rule that ID alone is held by the ring slave.
+(0x494C_4602, version 2), the STATUS bits and the rule that ID alone is held by the ring slave. The
+master notes the cycle at which the last byte of each request was taken, which the halted check uses.
 
 Runs
 ----
@@ -92,17 +106,21 @@ Run              Case         Stimulus and checks
 ``idle``         none         About 40,000 cycles after reset with no stream. Register map, read-only
                               and unmapped addresses, frames for other nodes, responses and partial
                               frames passing, back-to-back frames, a second request while one is open
-                              and a request cut short. Power activity for idle.
+                              and a request cut short. Hold with nothing begun must read STATUS 0x8
+                              at the first read, and 0 once hold is cleared. Power activity for idle.
 ``pace``         pace         A CTU may start only 8,660 cycles after the previous one, which is 4K60
                               at 1.06 GHz. Power activity for the 4K60 stream.
-``rows``         rows, stale  STATUS and SCRATCH under traffic. CTRL hold set in mid-picture: no new
-                              CTU starts, CTU_COUNT stays put and equals the passes that left, and
-                              every CTU begun before the hold is output in full. The stale case
-                              follows on the line buffer that the rows case left. Its 1024 x 72
-                              picture stores the rows of CTU columns 12 to 15 in the second luma bank
-                              and those of column 15 in the second chroma bank, and its 128 x 136
-                              8-bit picture has three CTU rows. A stored row read before the current
-                              picture or CTU row wrote it gives wrong samples.
+``rows``         rows, stale  STATUS and SCRATCH under traffic. CTRL hold set in mid-picture with
+                              ``flt_ready`` high: STATUS is read until halted, no new CTU starts,
+                              CTU_COUNT stays put and equals the passes that left, and every CTU begun
+                              before the hold is output in full. Hold is then cleared and set again at
+                              once, so exactly one more pass must leave before halted returns, and the
+                              picture goes on bit-exact once hold is cleared. The stale case follows on
+                              the line buffer that the rows case left. Its 1024 x 72 picture stores the
+                              rows of CTU columns 12 to 15 in the second luma bank and those of column
+                              15 in the second chroma bank, and its 128 x 136 8-bit picture has three
+                              CTU rows. A stored row read before the current picture or CTU row wrote
+                              it gives wrong samples.
 ``edges``        edges        Random gaps on both inputs, ``flt_ready`` low 30% of the time.
 ``corner``       corner       Random gaps on the side stream, ``flt_ready`` low 20% of the time.
 ``bit8``         bit8         Random gaps on the samples, and a stray side word of type 0 between two
@@ -110,8 +128,15 @@ Run              Case         Stimulus and checks
                               case ends in two single-CTU pictures, so SAO sees the same CTU
                               position in two passes in a row.
 ``random``       random       Random gaps on both inputs, ``flt_ready`` low 40% of the time.
-``backpressure`` random       ``flt_ready`` held low for 5,000 cycles in mid-picture, then low 50% of
-                              the time.
+                              CTU_COUNT and PICTURE_COUNT are read every 1,500 cycles against the
+                              port.
+``backpressure`` random       After the first CTU, ``flt_ready`` in long stretches and hold set:
+                              STATUS is read until halted, then hold is cleared. ``flt_ready`` is
+                              then held low for 5,000 cycles in mid-picture, with a read of both
+                              counts inside the stall, then low 50% of the time. With 1 to 4 beats of
+                              the picture left, ``flt_ready`` is held low and hold set: STATUS must
+                              read 0x4 (not halted, the beats wait at the port), and both counts one
+                              more than what left. Once the picture has left, STATUS must read 0x8.
 ``pictures``     pictures     The case's two pictures back to back, a copy of the first with one bad
                               ``rec_x`` in its first CTU, then the first again. The tag error must be
                               set and clear through CTRL. Every picture must be output in full, and the
@@ -121,15 +146,22 @@ Run              Case         Stimulus and checks
                               after a rising ring edge, then a long reset in which core registers
                               answer with the error code and ID does not. Each is followed by an access
                               in the first ring cycle after the reset, and by checks that no
-                              configuration write was repeated or lost. The rows case then runs whole,
-                              and a reset overtakes a SCRATCH write in flight. Last, the 64 x 48
-                              picture of bit8 runs, a least reset follows it, and the 64 x 64 and
-                              128 x 72 pictures run, so the first pass after the reset has the
-                              position of the last pass before it.
+                              configuration write was repeated or lost, and by hold, which must
+                              read STATUS 0x8 at once. The rows case then runs whole, and a reset
+                              overtakes a SCRATCH write in flight. Then the 64 x 48 picture of bit8
+                              runs, a least reset follows it, and the 64 x 64 and 128 x 72 pictures
+                              run, so the first pass after the reset has the position of the last
+                              pass before it. Last, the 128 x 72 picture is halted after its first
+                              CTU, a least reset comes while halted, a STATUS read in the first ring
+                              cycle after it must show neither ``halted`` nor an error, and the
+                              picture runs again whole.
 ``ring_reset``   rows         Four ring resets while the core filters, after odd and even numbers of
                               accesses, one inside another node's frame and one while a write waits
                               for its answer. Each is followed by an access in the first ring cycle
-                              after the reset. The pictures stay bit-exact.
+                              after the reset. Then hold is set, STATUS is read until halted, and a
+                              ring reset comes while halted. The STATUS read in the first ring cycle
+                              after it must give 0xC, with no beat output in between, and hold is
+                              cleared. The pictures stay bit-exact.
 ================ ============ =========================================================================
 
 The runs cover the design-review findings as follows: R1 ``edges``, R2 ``corner`` and ``random``, R3
@@ -144,6 +176,29 @@ The wide picture of the stale case has a gentle gradient for this reason. With t
 of the other cases most of a 1024-sample row clipped to 0, which is also what the macro model holds
 in Verilator before its first write, so the bench in Verilator passed the fault and only the
 four-state runs failed on it.
+
+Changes from the bench of release 1.3
+-------------------------------------
+
+Every case of the earlier bench is kept. The expectations below changed with the register map of
+release 1.4.
+
+================ ============================= ============= ============= =============================
+Run              Check                         Old           New           Why
+================ ============================= ============= ============= =============================
+every run        ID after power-on, in         0x494C_4601   0x494C_4602   ID gives version 2
+                 ``check_configuration`` and
+                 during the long core reset
+``rows``         STATUS while holding          0x0000_0004   0x0000_000C   hold is set and every
+                                                                           started pass has left, so
+                                                                           ``halted`` is 1
+``backpressure`` ``flt_valid`` high in the     all stall     stall cycles  the long stretches of the
+                 5,000-cycle stall             cycles of     of the held   new hold phase come before
+                                               the run       window alone  the held stall
+================ ============================= ============= ============= =============================
+
+No other register expectation of the earlier bench meets a set ``hold``. The clear of the tag error in
+``pictures``, the reads after the ring resets and the end-of-run STATUS all have ``hold`` clear.
 
 Figures
 -------
@@ -225,6 +280,9 @@ the project's root, where it finds ``tests/cases/``.
      --Mdir build/bench -o tb -j 4 --output-split 20000 --output-split-cfuncs 2000
    build/bench/tb +test=workload +period_ns=0.943
 
+For release 1.4 we run ``make patched`` first and take the RTL files that
+``build/patched/design.json`` lists and the three bench files from ``build/patched/tb/``.
+
 The four-state runs use the simulator that ``tools/README.rst`` names, with the same files, the top
 ``crepe_ilf_tb`` and the same plusargs.
 
@@ -250,5 +308,7 @@ Limits
   not defined until the next core reset. Only a stray word between records is.
 - Scan is not exercised here. ``scan_en`` and ``scan_in`` stay at 0.
 - Values and order are checked, but cycle timing is not, apart from the pacing and throughput
-  figures. A change that only moves a handshake by a cycle or two, such as a later change of the
-  pass set, passes.
+  figures and the bounds on ``halted`` and the counts. A change that only moves a handshake by a cycle
+  or two, such as a later change of the pass set, passes. The ``halted`` check is as tight as a ring
+  access allows: a read samples some tens of cycles after its request ends, so a ``halted`` that rose
+  that much late would pass.

@@ -45,6 +45,20 @@ if {[dict size $used]} {
 }
 puts "spare cells $spares, in use [dict size $used]"
 
+# LEGEND
+proc outlined_label {x y text size color pixel} {
+  foreach {dx dy} {-1 0 1 0 0 -1 0 1} {
+    add_label -position [list [expr {$x + $dx * $pixel}] [expr {$y + $dy * $pixel}]] -anchor center \
+      -color black -size $size $text
+  }
+  add_label -position [list $x $y] -anchor center -color $color -size $size $text
+}
+set middle_x [expr {([$die xMin] + [$die xMax]) / 2 / $dbu}]
+outlined_label $middle_x [expr {[$die yMax] / $dbu - 100}] "spare clusters" 12 red $pixel
+if {[dict size $used]} {
+  outlined_label $middle_x [expr {[$die yMax] / $dbu - 110}] "spares and nets of the change" 12 yellow $pixel
+}
+
 save_image -area [list [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] [expr {[$die xMax] / $dbu}] \
   [expr {[$die yMax] / $dbu}]] -width $width $::env(PICTURE_PNG)
 if {![file exists $::env(PICTURE_PNG)]} {
