@@ -192,7 +192,7 @@ else ifeq ($(ECO),metal)
 METAL_BASE = $(ECO_BUILD)/results/asap7/$(DESIGN)/base
 METAL_EDITS = $(BUILD)/edits
 METAL_START = $(BUILD)/start
-METAL_SETTINGS = ECO_HOLD_FLOOR=10
+METAL_SETTINGS = ECO_HOLD_FLOOR=10 ECO_TOP_LAYER=M6
 PORT_VIEW_ARGS = --least-hold-room 5
 include flow/spares.mk
 SPARE_LOGIC = $(filter-out TIEHI% TIELO% HB%,$(filter %_ASAP7_75t_R,$(SPARE_CELLS)))
@@ -226,7 +226,7 @@ $(RESULTS)/6_1_fill.odb: $(METAL_BASE)/6_final.odb $(METAL_BASE)/6_final.spef $(
 	  $(METAL_SETTINGS) RUN_LOG_NAME_STEM=metal_eco
 	python3 scripts/eco/hold_wires.py special $(METAL_EDITS)/edited.def --touched $(METAL_EDITS)/touched.txt \
 	  --tech-lef $(TECH_LEF) -o $(METAL_EDITS)/held.def
-	$(FLOW_SCRIPT)flow/route_held.tcl HELD_DEF=$(abspath $(METAL_EDITS))/held.def \
+	$(FLOW_SCRIPT)flow/route_held.tcl HELD_DEF=$(abspath $(METAL_EDITS))/held.def $(METAL_SETTINGS) \
 	  HELD_ROUTED_DEF=$(abspath $(METAL_EDITS))/held_routed.def RUN_LOG_NAME_STEM=route_held
 	python3 scripts/eco/hold_wires.py splice $(METAL_EDITS)/edited.def --routed $(METAL_EDITS)/held_routed.def \
 	  --touched $(METAL_EDITS)/touched.txt -o $(METAL_EDITS)/metal.def

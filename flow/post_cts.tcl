@@ -59,6 +59,49 @@ foreach {sram source} $::sram_clock_sources {
 }
 detailed_placement
 
+# COMMON FEED IN SLVT
+# The buffers from the clk port down to the point where the root gate's branch and the free
+# clock part take the SLVT flavour of their size. Every register's clock passes them, so the
+# mean arrival falls and the skew between the two branches, which the port registers see, stays.
+# The spare clusters put the mean arrival at SS above the 403.5 ps that the chip budgets (run
+# record of release 1.4).
+proc clock_sinks {net} {
+  set count 0
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} continue
+    set inst [$load getInst]
+    if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} { incr count [clock_sinks $output] }
+    } else {
+      incr count
+    }
+  }
+  return $count
+}
+set net [[$block findBTerm clk] getNet]
+set all [clock_sinks $net]
+set common {}
+while {1} {
+  set next ""
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} continue
+    set inst [$load getInst]
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [clock_sinks $output] == $all} { set next $inst }
+  }
+  if {$next eq ""} break
+  lappend common $next
+  set net [[$next findITerm Y] getNet]
+}
+foreach inst $common {
+  if {[regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem flavour]} {
+    $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
+  }
+}
+utl::info FLW 948 "Common feed of clk: [llength $common] buffers in SLVT, ahead of all $all sinks."
+
 # TRUNK RULE
 # The trunk runs from the clk port through the root gate down to the nets that drive clock gates
 # or registers. It gets twice the spacing of a plain wire. A wider trunk is no use here, because

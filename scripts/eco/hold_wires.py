@@ -38,8 +38,10 @@ def entry_name(entry):
     return entry[0].split()[1]
 
 
-def layer_widths(tech_lef):
+def layer_rules(tech_lef):
+    """Default width and spacing of each layer, in microns."""
     widths = {}
+    spacings = {}
     layer = None
     for line in read_lines(tech_lef):
         match = re.match(r"^\s*LAYER\s+(\S+)\s*$", line)
@@ -49,9 +51,12 @@ def layer_widths(tech_lef):
         match = re.match(r"^\s*WIDTH\s+([\d.]+)\s*;", line)
         if match and layer and layer not in widths:
             widths[layer] = float(match.group(1))
+        match = re.match(r"^\s*SPACING\s+([\d.]+)\s*;", line)
+        if match and layer and layer not in spacings:
+            spacings[layer] = float(match.group(1))
         if layer and re.match(rf"^\s*END\s+{re.escape(layer)}\s*$", line):
             layer = None
-    return widths
+    return widths, spacings
 
 
 def rule_widths(lines):
@@ -63,8 +68,8 @@ def rule_widths(lines):
     for entry in entries(lines, start, end):
         name = entry_name(entry)
         rules[name] = {}
-        for layer, width in re.findall(r"\+ LAYER (\S+) WIDTH (\d+)", " ".join(entry)):
-            rules[name][layer] = int(width)
+        for layer, width, spacing in re.findall(r"\+ LAYER (\S+) WIDTH (\d+) SPACING (\d+)", " ".join(entry)):
+            rules[name][layer] = (int(width), int(spacing))
     return rules
 
 
@@ -114,14 +119,14 @@ def special_shapes(statement, width_of, scale):
         else:
             via = tokens[index]
             index += 1
-    width = width_of(layer, taper)
+    width, grow = width_of(layer, taper)
     shapes = []
     if rect:
         x, y = points[0]
         x1, y1, x2, y2 = (int(value) for value in rect)
-        shapes.append(f"+ RECT {layer} ( {x + x1} {y + y1} ) ( {x + x2} {y + y2} )")
+        shapes.append(f"+ RECT {layer} ( {x + x1 - grow} {y + y1 - grow} ) ( {x + x2 + grow} {y + y2 + grow} )")
         return shapes
-    half = width // 2 + width % 2
+    half = width // 2 + width % 2 + grow
     for first, second in zip(points, points[1:]):
         x1, y1 = min(first[0], second[0]), min(first[1], second[1])
         x2, y2 = max(first[0], second[0]), max(first[1], second[1])
@@ -136,7 +141,7 @@ def special(args):
     lines = read_lines(args.definition)
     touched = set(line.strip() for line in read_lines(args.touched) if line.strip())
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", "\n".join(lines[:50])).group(1))
-    widths = layer_widths(args.tech_lef)
+    widths, spacings = layer_rules(args.tech_lef)
     rules = rule_widths(lines)
 
     net_start, net_end = section(lines, "NETS")
@@ -152,10 +157,13 @@ def special(args):
         rule = re.search(r"\+ NONDEFAULTRULE (\S+)", head)
         rule = rule.group(1) if rule else None
 
+        # A wire of a non-default rule grows by the extra spacing that its rule asks, so that the
+        # router keeps that spacing from it as from any special shape.
         def width_of(layer, taper):
             if rule and not taper and layer in rules.get(rule, {}):
-                return rules[rule][layer]
-            return int(round(widths[layer] * units))
+                width, spacing = rules[rule][layer]
+                return width, max(0, spacing - int(round(spacings.get(layer, 0.0) * units)))
+            return int(round(widths[layer] * units)), 0
 
         shapes = []
         for route in routes:
