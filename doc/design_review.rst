@@ -7,7 +7,13 @@ requirements and the plan. Each row gives the failing case they showed, its seve
 a later reading of the plan, and S6 from the first power figures of the routed block. C1 to C6 come from
 a review of the clock distribution of release 1.2 (Clock distribution and Timing budget in the
 specification), by a reader who had no part in it and worked from the requirements and the whole
-specification. The status column says whether that test has been run on the design and with what
+specification. H1 to H9 come from a review of release 1.4's change (Status and halt and
+Spare cells in the specification, and the register map of the interface document), by a reader who
+had no part in it and worked from the requirements, the specification and the interface document
+through the cases that the change meets: ``hold`` in mid-picture and under output stalls, with
+nothing in flight, cleared and set again, errors and each reset while halted, accesses right after
+a reset, a read at the edge where ``halted`` changes, the root gate closed while halted, ``shift``
+mode, and the spares against the change's cone. Cases that held as written are not listed. The status column says whether that test has been run on the design and with what
 result.
 
 .. list-table::
@@ -204,3 +210,73 @@ result.
        bank's write gate (FLW-942).
      - the clock tree stage's log
      - passed
+   * - H1
+     - The root gate's list of work named only output data in the pack FIFO. With the last beat in
+       the spare entry and the one before in the output register, a long stall would let the core
+       clock stop, so the output register would never advance, the writer would take the same beat
+       again and ``halted`` would never rise.
+     - high
+     - Text only: the RTL already counts ``pack_busy`` (FIFO, half beat, spare entry, output
+       register) as work. Clock gating and power in the specification now says so.
+     - bench run ``backpressure`` (``flt_ready`` low for 5,000 cycles with beats at the port, then
+       ``hold`` with 1 to 4 beats left under a stall), every beat once and bit-exact
+     - passed, patched bench at 2d00785
+   * - H2
+     - The new wires join the unpacker, the packer and the ring slave, 100 to 200 um apart, so the
+       cluster pitch bounds no path, and an x1 spare reaches the slew limit at about 23 fF.
+     - medium
+     - The start of a CTU is registered before it travels; the ECO stage puts each part of the change
+       on the clusters nearest to the latest base signals, and checks each new path before routing.
+       The specification no longer argues from the pitch.
+     - the ECO stage's report; sign-off ``slack`` and ``electrical`` on the ECO'd block
+     - see the run record of release 1.4
+   * - H3
+     - The grid was given as 40 um pitch and 35.8 um spacing, and the 32 um reach holds only when
+       measured straight.
+     - low
+     - The specification gives the grid as cells at most 40 um apart (35.8 um here) and the reach
+       as a straight distance between origins.
+     - ``make cell-figures`` (farthest flop from a spare gate)
+     - passed: 28.5 um
+   * - H4
+     - "8 in the output FIFO, the spare entry and the output register" read as 8 in all, and the
+       bounds hold only at ``LANES`` = 2.
+     - low
+     - The interface document gives 8, 1 and 1 beats and the growth at ``LANES`` = 4.
+     - bench runs ``random`` and ``backpressure`` (count reads against the port)
+     - passed, patched bench at 2d00785
+   * - H5
+     - Clearing ``hold`` after the root gate has closed does not start a waiting CTU at the next
+       edge.
+     - low
+     - The interface document says within a few cycles, once the gate has opened.
+     - bench run ``rows`` (hold cleared and set again, one more pass leaves)
+     - passed, patched bench at 2d00785
+   * - H6
+     - The documents did not say which copy of ``hold`` the start of a CTU reads; a later copy would
+       let ``halted`` read 1 for a cycle before a start.
+     - low
+     - Both read the same register (``cfg_hold``), as the interface document now says.
+     - the RTL; bench run ``rows``
+     - passed, patched bench at 2d00785
+   * - H7
+     - Three bits of open passes rest on the bench having seen two, with no bound from the design.
+     - low
+     - Not derived: the count's assertions fail any wrap in every run, RTL and gate level.
+     - assertions ``open_passes_overflow`` and ``open_passes_underflow`` in every bench run
+     - passed, patched bench at 2d00785
+   * - H8
+     - The spare flops hold their count inverted (the scan flop has only QN), which an equivalence
+       proof must follow.
+     - none
+     - Synthesis and the ECO keep the polarity that the patched netlist gives.
+     - sign-off ``equiv`` of the ECO'd block against the patched netlist
+     - see the run record of release 1.4
+   * - H9
+     - The cluster count of 39 cannot be rechecked from the documents without the halo and the order
+       in which close points are dropped.
+     - none
+     - The specification gives both.
+     - the placement stage's log (FLW-963)
+     - passed: 39 clusters
+

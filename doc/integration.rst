@@ -6,8 +6,11 @@ block in ASAP7. It takes reconstructed samples and side information on its west 
 samples out on its east edge and is configured over the register ring on its south edge. It runs on
 ``clk`` (943 ps) and on the ring's own ``ring_clk`` (10 ns, asynchronous), holds nine
 ``fakeram7_256x256`` SRAMs as line buffers, and has one supply pair. There is no level below it, so
-its timing is the flat timing. These notes give the views of release 1.2, which
-``make ECO=1 views`` writes from the build of the flow's ECO stage into ``build/eco/views``.
+its timing is the flat timing. These notes give the views of release 1.4. The hand-off is the
+ECO'd block, whose views ``make ECO=metal views`` writes from the build of the metal-only ECO into
+``build/metal/views``. The base that the ECO starts from has views of its own, which
+``make ECO=1 views`` writes into ``build/eco/views``; they are kept for reference and are not the
+hand-off.
 
 ============================== ===================================================================
 View                           Contents
@@ -22,15 +25,21 @@ View                           Contents
 ``crepe_ilf_scan_chains.txt``  order and polarity of the flops in each scan chain
 ============================== ===================================================================
 
-The LEF and both Liberty views are also committed in ``views/`` (``crepe_ilf.lef``,
-``crepe_ilf_slow.lib`` and ``crepe_ilf_fast.lib``), and the sign-off run holds them equal to the
-views that the build writes. ``make lef-tracks`` checks the reserved M7 tracks in the LEF,
+The LEF and both Liberty views of each build are also committed in ``views/``, under names of their
+own: ``crepe_ilf_eco.lef``, ``crepe_ilf_eco_slow.lib`` and ``crepe_ilf_eco_fast.lib`` for the ECO'd
+block (the hand-off), and ``crepe_ilf_base.lef``, ``crepe_ilf_base_slow.lib`` and
+``crepe_ilf_base_fast.lib`` for the base. Each sign-off configuration holds its own views equal to
+those that its build writes. Inside the files the cell is ``crepe_ilf`` in both. ``make lef-tracks`` checks the reserved M7 tracks in the LEF,
 ``make footprint`` checks that its SIZE and PIN sections equal those of release 1.1
 (``views/footprint_1_1.lef``), and ``make port-views`` checks the Liberty views against the routed
 block, as described below.
 
 The behaviour at the pins is given in the Crepe-ILF interface and the design in the Crepe-ILF
-specification. Release 1.2 implements the RTL of 224b374, the same as in release 1.1, again from
+specification. Release 1.4 is the RTL of 224b374 with the patches in ``eco/`` applied: STATUS bit 3
+``halted`` and version 2 of ID (section Register ring below). Its base is laid out from 224b374 with
+spare cells (section Spare cells below), and the change is a metal-only ECO on that base, which
+adds, moves and resizes no cell (run record of release 1.4). Everything else below is as in
+release 1.2, except where a figure names release 1.4. Release 1.2 implements the RTL of 224b374, the same as in release 1.1, again from
 placement on, with a new clock tree (Crepe-ILF specification, section Clock distribution, and Clock
 tree record of release 1.2) and a new layout. The ECO of release 1.1 (ECO 1.1 record) is now the
 last stage of the flow and runs on the flow's routed database, so its hold buffers beside the scan
@@ -370,6 +379,28 @@ interface's section Ports). Bytes enter on ``ring_in_`` from the previous node a
 given in the interface, sections Register ring, Passing frames and Accesses to this node, and the
 register map in section Registers. Orders between ring accesses, resets and the core are in section
 Where requests meet.
+
+Release 1.4 adds STATUS bit 3, ``halted``: with CTRL ``hold`` set, it reads 1 once every pass that
+the block has started has left on ``flt_``, so software can stop the block cleanly, for example
+before it gates the chip's clock to the block or reprograms the writer. ID reads 0x494C_4602
+(version 2), so software can tell that the bit is there. CTU_COUNT and PICTURE_COUNT count when a
+pass's last beat enters the output buffer, and may lead the port by one while the writer stalls;
+they equal what has left whenever ``halted`` reads 1 (interface, section Registers).
+
+Spare cells
+-----------
+
+The block carries 39 clusters of spare cells for the chip's own metal-only changes, 28 cells each: 4
+scan flops behind a spare clock gate on the core clock (enable on the core reset, test enable on
+``scan_en``), NAND, NOR, inverters, AOI and OAI gates, XOR and XNOR, a buffer, a delay cell and a tie
+cell of each kind (Spare cells in the specification). They stand on a grid 35.8 um apart, moved off the
+macros, so that every flop has a spare gate within 32 um. Their instance names are ``spare_NN_KIND_I``
+(for example ``spare_12_nand2x1_0``, ``spare_12_gate``, ``spare_12_flop_3``), and their places are in
+the DEF of the routed block. The change of release 1.4 uses 39 spare logic cells, one tie-high cell, 4
+flops and 2 gates, in clusters 01, 02, 06, 07, 12 and 13, between x = 90 and 130 um in the south gap
+and the band; the run record of release 1.4 lists them and ``make spare-picture`` draws them. A spare's
+inputs hang on its cluster's ``TIELOx1`` and its outputs are open; a change moves inputs off the tie
+and leaves the tie cell in place.
 
 Static IR drop
 --------------

@@ -441,12 +441,13 @@ CTU_COUNT and PICTURE_COUNT count inside the block, ahead of the port. CTU_COUNT
 after the one that writes the last beat of a pass into the output FIFO. PICTURE_COUNT steps at the edge
 that writes the last beat of a picture's last pass into the output FIFO, one edge before CTU_COUNT
 steps for that pass. At these edges at most 10 beats of the pass, its last beat included, are still in
-the block (8 in the output FIFO, the spare entry and the output register, for ``LANES`` = 2). Every
-pass has more than 10 beats, so a count is at most one ahead of the passes or pictures that have left.
-With ``flt_ready`` high from the step on, the last beat transfers at most 10 cycles of ``clk`` after
-CTU_COUNT steps and at most 11 cycles after PICTURE_COUNT steps. While the writer stalls, the lead
-lasts as long as the stall. Whenever ``halted`` reads 1, both counts equal the passes and pictures that
-have left on ``flt_``.
+the block: 8 in the output FIFO, 1 in the spare entry and 1 in the output register. These figures are
+for ``LANES`` = 2, the block's value. At ``LANES`` = 4 the FIFO holds 16 beats, and each bound in beats
+or cycles in this paragraph grows by 8. Every pass has more than 10 beats, so a count is at most one
+ahead of the passes or pictures that have left. With ``flt_ready`` high from the step on, the last beat
+transfers at most 10 cycles of ``clk`` after CTU_COUNT steps and at most 11 cycles after PICTURE_COUNT
+steps. While the writer stalls, the lead lasts as long as the stall. Whenever ``halted`` reads 1, both
+counts equal the passes and pictures that have left on ``flt_``.
 
 We left the counts where they are. Counting at the port would need a marker for the end of a pass and
 of a picture through the output FIFO, the spare entry and the output register. Software that needs
@@ -525,8 +526,10 @@ says that their order is free.
        error changes ``halted``.
    * - Hold cleared and set again before the next pass starts
      - ``halted`` falls at the edge of the clearing write. A CTU whose record has arrived and whose
-       previous CTU is complete starts at the next edge, long before a second write can arrive, so it
-       completes and ``halted`` rises again once its pass has left. If no CTU can start, ``halted``
+       previous CTU is complete starts within a few cycles of that edge, once the root clock gate
+       has opened again, and long before a second write can arrive, so it completes and ``halted``
+       rises again once its pass has left. The start of a CTU and ``halted`` read the same ``hold``
+       register, so no CTU can start in a cycle in which ``halted`` reads 1. If no CTU can start, ``halted``
        rises again at the edge of the second write.
    * - Core reset while halted
      - The reset clears ``hold`` and ``halted``, and it drops the samples that the block held for later

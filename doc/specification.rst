@@ -458,8 +458,12 @@ buffers and the descriptor queue are not counted, so beats and side words that w
 
 The count and its registered start take four flops. The start loads in every cycle and the count
 only with a start, an end or the reset, so they take the flops of two spare clusters, one gate held
-open and one on the count's enable. The registered start keeps every new path short enough for
-spare cells of the smallest size, whose clusters stand 36 um apart.
+open and one on the count's enable. The change joins the unpacker at the west end of the band, the
+packer at the east end and the ring slave in the south gap, so some new wires cross 100 um or more
+whatever clusters they use. The start is therefore registered before it travels, and the ECO stage
+puts each part of the change on the clusters nearest to the base signals that arrive latest (the
+run record of release 1.4 gives the clusters and each new path's slack). Sign-off's slack and
+electrical checks judge the new paths on the extracted ECO'd block.
 
 Clocks, resets and modes
 ------------------------
@@ -510,7 +514,9 @@ clock.
 
 The root gate closes 63 cycles after the last sign of work in the core: a transfer between stages, a
 take of a pass set, a line-buffer request, a step of the parameter record's sequence, SAO's internal
-queues and window, and output data in the pack FIFO. A stage that holds data or a pass set and waits
+queues and window, and output data anywhere in the packer (the FIFO, the half beat, the spare entry
+and the output register, ``pack_busy``), so a beat that waits at the port under a stall keeps the
+core clock running until it has transferred. A stage that holds data or a pass set and waits
 for its neighbour does no work, so between the CTUs of a paced stream the core clock stops even
 though the pass set of the next CTU is already presented. Any beat, side word or CTU descriptor that
 can leave the input buffers opens the gate again, and so does clearing ``hold`` over the ring. The
@@ -685,13 +691,15 @@ Cell (RVT)            Count  Use
 ``TIELOx1``           1      ties the cluster's inputs, a constant 0
 ====================  =====  ==========================================================
 
-That is 28 cells and 4.1 um2 a cluster. Clusters stand at the points of a square grid of 40 um
-pitch over the core (7 x 7 points, 35.8 um apart). A point that falls on a macro, halo included,
-moves straight to the nearest edge of that macro that opens onto the core, and a point within
-20 um of one already taken is dropped. On this floorplan that gives 39 clusters, 1,092 cells and
+That is 28 cells and 4.1 um2 a cluster. Clusters stand at the centres of the cells of a square grid
+over the core, with as few cells a side as keep them at most 40 um apart: 7 x 7 points, 35.8 um
+apart on this core. A point that falls on a macro or its 2 um halo moves straight to the nearest
+edge of that macro that opens onto the core, and a point within 20 um of one already taken, in the
+order of the grid's rows from the south, is dropped. On this floorplan that gives 39 clusters, 1,092 cells and
 160 um2, 0.8% of the standard-cell area, with a cluster in the band, in every channel and in the
 south gap. The rule that the layout must meet is that every flop of the block has a spare clock
-gate within 32 um, so that a changed cone stays close to the unit whose registers it joins.
+gate within 32 um, measured straight (not along the grid) between the cells' origins, so that a
+changed cone stays close to the unit whose registers it joins.
 
 Every input of a spare's logic cells and the flops' D pins hang on the cluster's ``TIELOx1``, and
 every logic output is left open. The flops are scan flops like every other, with SE on ``scan_en``,

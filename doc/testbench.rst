@@ -70,6 +70,11 @@ The checks below are active in every run.
 - At the end of a run STATUS must show the block idle and the expected error bits. CTU_COUNT and
   PICTURE_COUNT must equal the passes and pictures that left, and STALL_COUNT the cycles that the
   bench saw with ``flt_valid`` high and ``flt_ready`` low.
+- A watchdog fails the run after 20,000 cycles without a transfer on any port or ring, and after
+  3,000,000 cycles in all.
+
+The runs that read the counts in mid-stream or wait for ``halted`` (see Runs) add two checks.
+
 - A read of CTU_COUNT or PICTURE_COUNT in mid-stream must lie between the passes (pictures) that
   had left when the request was sent and one more than those that had left at the answer. One more is
   accepted only while at most 10 beats of that pass (picture) are still to transfer.
@@ -78,8 +83,6 @@ The checks below are active in every run.
   stay low for 3,000 cycles. STATUS must read 0xC and both counts must equal what left. A read that
   found ``halted`` at 0 must have ended its request no later than the last transfer on ``flt_``, because
   ``halted`` reads 1 at every edge after that transfer.
-- A watchdog fails the run after 20,000 cycles without a transfer on any port or ring, and after
-  3,000,000 cycles in all.
 
 A mismatch prints the first ten errors with plane and coordinates.
 
@@ -151,10 +154,12 @@ Run              Case         Stimulus and checks
                               overtakes a SCRATCH write in flight. Then the 64 x 48 picture of bit8
                               runs, a least reset follows it, and the 64 x 64 and 128 x 72 pictures
                               run, so the first pass after the reset has the position of the last
-                              pass before it. Last, the 128 x 72 picture is halted after its first
-                              CTU, a least reset comes while halted, a STATUS read in the first ring
-                              cycle after it must show neither ``halted`` nor an error, and the
-                              picture runs again whole.
+                              pass before it. Last, the input of the 128 x 72 picture stops 64
+                              beats into its second CTU with hold set, and STATUS must read 0x4
+                              after 2,000 cycles, because a started CTU keeps ``halted`` low. The
+                              input then goes on, STATUS is read until halted, a least reset comes
+                              while halted, a STATUS read in the first ring cycle after it must show
+                              neither ``halted`` nor an error, and the picture runs again whole.
 ``ring_reset``   rows         Four ring resets while the core filters, after odd and even numbers of
                               accesses, one inside another node's frame and one while a write waits
                               for its answer. Each is followed by an access in the first ring cycle
@@ -214,7 +219,8 @@ Mutant draw
 -----------
 
 A survivor of the sign-off mutant draw gets a stronger case when it changes what the specification
-fixes. The survivors of the draw on the current RTL stand as follows.
+fixes. The draw on the RTL of release 1.4 left the four survivors of release 1.3, which stand as
+follows.
 
 ================================================ =====================================================
 Mutant                                           Outcome
@@ -265,6 +271,31 @@ The reload mutant makes the ``busy`` bit of STATUS fall 47 cycles after the last
 holds data, instead of 63. The interface lets ``busy`` fall at any time up to 64 cycles of ``clk``
 after the last picture has been output in full, so both lengths are correct, and no check of ours
 can tell them apart without fixing a length that the interface leaves free.
+
+
+The draw took no mutant from the logic of ``halted``, so we built its mutants by hand and ran the runs
+that set ``hold``. Each is caught except the one that only limits the count's range.
+
+=============================================== ===============================================
+Mutant of ``crepe_ilf.sv``                      First failing check
+=============================================== ===============================================
+``!pack_busy`` dropped from ``stat_halted``     ``backpressure``, STATUS 0xC with the last beats
+                                                held at the port
+``open_passes == 3'd0`` dropped                 ``core_reset``, STATUS 0xC with a started CTU
+                                                short of beats, and ``ring_reset``
+``open_passes == 3'd1`` in place of ``3'd0``    ``idle``, ``rows``, ``backpressure``,
+                                                ``core_reset``, ``ring_reset``
+reset of ``open_passes`` lost                   ``core_reset``, hold after a reset in mid-CTU
+``!rst_n_root`` dropped from the gate enable    ``core_reset``, as above
+``- 3'(pass_done)`` dropped                     ``rows``, ``backpressure``, ``ring_reset`` (halted
+                                                never set), ``core_reset`` (count assertion)
+bit 2 of ``open_passes`` stuck at 0             survives
+=============================================== ===============================================
+
+The count never went above 2 in any run, so its third bit is margin that no run reaches. These
+mutants were built on the first form of the count, which took the start of a CTU unregistered. The
+released RTL registers the start (``ctu_start_q``) and adds ``!ctu_start_q`` to ``stat_halted``; that
+term and the register were not mutated by hand.
 
 Running
 -------

@@ -1,4 +1,5 @@
-Testbench of release 1.4: halted, hold with and without output stalls, resets while halted, CTU_COUNT and PICTURE_COUNT against the port, ID version 2.
+Testbench of release 1.4: halted, hold with and without output stalls, resets while halted,
+CTU_COUNT and PICTURE_COUNT against the port, ID version 2.
 --- a/tb/crepe_ilf_tb.sv
 +++ b/tb/crepe_ilf_tb.sv
 @@ -29,7 +29,9 @@
@@ -38,7 +39,12 @@ Testbench of release 1.4: halted, hold with and without output stalls, resets wh
    int           completed_ctus;
    int           completed_pictures;
    bit           offer_pending;
-@@ -205,6 +212,8 @@
+@@ -201,10 +208,13 @@
+   bit     rec_request;
+   bit     side_busy;
+   bit     rec_busy;
++  bit     rec_pause;                                  // sample driver waits before its next beat
+   int     stream_first;
    int     stream_last;
    int     side_records_sent;
    int     rec_ctus_started;
@@ -47,15 +53,15 @@ Testbench of release 1.4: halted, hold with and without output stalls, resets wh
    longint rec_beats_sent;
    longint ctu_start_cycle [MAX_CTUS];
  
-@@ -212,6 +221,7 @@
+@@ -212,6 +222,7 @@
    int          ring_cycle;                            // rising ring_clk edges so far
    int          ring_reset_edges;
    int          tx_edge;                               // edge that samples the first byte sent
-+  longint      tx_end_cycle;                          // clk edges before the last byte was taken
++  longint      tx_end_cycle;                          // clk edges once the last byte sent was taken
    logic [47:0] rx_frame [64];
    int          rx_length [64];
    int          rx_edge [64];
-@@ -291,7 +301,8 @@
+@@ -291,7 +302,8 @@
    endfunction
  
    // ALF output region of a pass, half-open in plane coordinates
@@ -65,7 +71,7 @@ Testbench of release 1.4: halted, hold with and without output stalls, resets wh
      int columns;
      int rows;
      int cx;
-@@ -302,12 +313,25 @@
+@@ -302,12 +314,25 @@
      cx = pass % columns;
      cy = pass / columns;
      sub = plane == 0 ? 1 : 2;
@@ -95,7 +101,7 @@ Testbench of release 1.4: halted, hold with and without output stalls, resets wh
    task automatic order_start(input int e);
      order_entry = e;
      order_lost = 1'b0;
-@@ -418,6 +442,30 @@
+@@ -418,6 +443,30 @@
      return completed_ctus + (order_entry == check_entry && check_entry < entries ? order_pass : 0);
    endfunction
  
@@ -126,7 +132,7 @@ Testbench of release 1.4: halted, hold with and without output stalls, resets wh
    task automatic report_missing();
      int           e;
      int           picture;
-@@ -471,6 +519,7 @@
+@@ -471,6 +520,7 @@
  
      if (reset_has_acted && flt_valid === 1'b1 && flt_ready === 1'b1) begin
        progress_cycle = cycle;
@@ -134,7 +140,7 @@ Testbench of release 1.4: halted, hold with and without output stalls, resets wh
        take_beat();
      end
  
-@@ -493,6 +542,14 @@
+@@ -493,6 +543,14 @@
    always @(negedge clk) begin
      case (ready_mode)
        READY_HOLD: flt_ready = 1'b0;
@@ -149,7 +155,15 @@ Testbench of release 1.4: halted, hold with and without output stalls, resets wh
        READY_RANDOM: begin
          if (ready_run == 0) begin
            flt_ready = $urandom_range(0, 99) >= ready_low_percent;
-@@ -591,6 +648,9 @@
+@@ -576,6 +634,7 @@
+             @(negedge clk);
+         end
+         while (rec_gap_percent > 0 && $urandom_range(0, 99) < rec_gap_percent) @(negedge clk);
++        while (rec_pause && !stream_abort) @(negedge clk);
+ 
+         rec_valid = 1'b1;
+         rec_plane = beat[65:64];
+@@ -591,6 +650,9 @@
            ctu_start_cycle[rec_ctus_started] = cycle;
            rec_ctus_started++;
          end
@@ -159,7 +173,7 @@ Testbench of release 1.4: halted, hold with and without output stalls, resets wh
          @(negedge clk);
        end
      end
-@@ -614,6 +674,8 @@
+@@ -614,6 +676,8 @@
      stream_abort = 1'b0;
      side_records_sent = 0;
      rec_ctus_started = 0;
@@ -168,7 +182,7 @@ Testbench of release 1.4: halted, hold with and without output stalls, resets wh
      side_busy = 1'b1;
      rec_busy = 1'b1;
      side_request = 1'b1;
-@@ -871,6 +933,7 @@
+@@ -871,6 +935,7 @@
        ring_in_data = frames[95 - 8*i -: 8];
      end
      @(negedge ring_clk);
@@ -176,7 +190,7 @@ Testbench of release 1.4: halted, hold with and without output stalls, resets wh
      ring_in_valid = 1'b0;
      ring_in_data = 8'h00;
    endtask
-@@ -999,6 +1062,81 @@
+@@ -999,6 +1064,81 @@
      reg_expect(REG_ID, ID_VALUE, what);
    endtask
  
@@ -258,7 +272,7 @@ Testbench of release 1.4: halted, hold with and without output stalls, resets wh
    task automatic ring_pass(input logic [47:0] frame, input int count, input string what);
      logic [47:0] response;
      int          length;
-@@ -1150,7 +1288,9 @@
+@@ -1150,7 +1290,9 @@
      reg_write(REG_SCRATCH, 32'h5a3c_f069);
      reg_write(REG_CTRL, 32'hffff_fffd);
      reg_expect(REG_CTRL, 32'h1, "CTRL with hold set");
@@ -268,7 +282,7 @@ Testbench of release 1.4: halted, hold with and without output stalls, resets wh
      reg_write(REG_ID, 32'h0bad_0bad);
      reg_write(REG_STATUS, 32'h7);
      reg_write(REG_CTU_COUNT, 32'h1234);
-@@ -1232,6 +1372,8 @@
+@@ -1232,6 +1374,8 @@
    task automatic test_rows();
      int          last;
      int          started;
@@ -277,7 +291,7 @@ Testbench of release 1.4: halted, hold with and without output stalls, resets wh
      logic [31:0] count_early;
      logic [31:0] count_late;
      load_case("rows");
-@@ -1246,7 +1388,9 @@
+@@ -1246,7 +1390,9 @@
      // The CTUs begun before the write had started in the block, so their passes must leave in full.
      started = rec_ctus_started;
      reg_write(REG_CTRL, 32'h1);
@@ -288,7 +302,7 @@ Testbench of release 1.4: halted, hold with and without output stalls, resets wh
      reg_read(REG_CTU_COUNT, count_early);
      repeat (3000) @(posedge clk);
      reg_read(REG_CTU_COUNT, count_late);
-@@ -1260,10 +1404,20 @@
+@@ -1260,10 +1406,20 @@
        fail($sformatf("CTRL hold: %0d passes have left of the %0d CTUs begun before the hold", passes_output(), started));
      if (rec_ctus_started >= ctus) fail("CTRL hold: every CTU started, so the hold was not seen");
      reg_expect(REG_CTRL, 32'h1, "CTRL while holding");
@@ -310,7 +324,7 @@ Testbench of release 1.4: halted, hold with and without output stalls, resets wh
  
      wait_drivers();
      wait_outputs(last);
-@@ -1302,31 +1456,75 @@
+@@ -1302,31 +1458,76 @@
    endtask
  
    task automatic test_random();
@@ -374,6 +388,7 @@ Testbench of release 1.4: halted, hold with and without output stalls, resets wh
 +    // halted waits for the port.
 +    while (picture_beats_left() > 4) @(posedge clk);
 +    ready_mode = READY_HOLD;
++    if (check_entry > last) fail_now("backpressure: the picture left before its last beats were held");
 +    reg_write(REG_CTRL, 32'h1);
 +    repeat (200) @(posedge clk);
 +    reg_expect(REG_STATUS, STATUS_BUSY, "STATUS with the last beats held at the port");
@@ -390,7 +405,15 @@ Testbench of release 1.4: halted, hold with and without output stalls, resets wh
      final_status(2'b00);
    endtask
  
-@@ -1414,6 +1612,11 @@
+@@ -1366,6 +1567,7 @@
+   // between two pictures that start at the same CTU position.
+   task automatic test_core_reset();
+     real         phase [4] = '{0.5, 3.0, 5.5, 8.0};
++    longint      beats_before;
+     int          target;
+     int          last;
+     int          first;
+@@ -1414,6 +1616,11 @@
        end
        check_configuration($sformatf("after core reset %0d", event_index));
        reg_expect(REG_STATUS, 32'h0, "STATUS after core reset");
@@ -402,16 +425,24 @@ Testbench of release 1.4: halted, hold with and without output stalls, resets wh
      end
  
      load_case("rows");
-@@ -1459,6 +1662,24 @@
+@@ -1459,6 +1666,32 @@
      wait_drivers();
      wait_outputs(e);
      final_status(2'b00);
 +
-+    // A core reset while halted, an access in the first cycle after it, then the picture again
++    // A started CTU whose beats stop part way keeps halted low, however long the packer is empty.
++    // Then a core reset while halted, an access in the first cycle after it, and the picture again.
 +    add_entry(0, 1'b0, e);
 +    start_stream(e, e);
-+    wait (rec_ctus_done >= 1);
++    wait (rec_ctus_started >= 2);
++    beats_before = rec_beats_sent;
++    wait (rec_beats_sent >= beats_before + 64);
++    rec_pause = 1'b1;
 +    reg_write(REG_CTRL, 32'h1);
++    repeat (2000) @(posedge clk);
++    reg_expect(REG_STATUS, STATUS_BUSY, "STATUS with hold set and a started CTU short of beats");
++    progress_cycle = cycle;
++    rec_pause = 1'b0;
 +    wait_halted("core reset while halted", rec_ctus_done);
 +    @(negedge clk);
 +    core_reset_pulse();
@@ -427,7 +458,7 @@ Testbench of release 1.4: halted, hold with and without output stalls, resets wh
    endtask
  
    // Ring resets while the core filters, at odd and even access counts.
-@@ -1495,6 +1716,22 @@
+@@ -1495,6 +1728,22 @@
        reg_expect(REG_STATUS, 32'h4, "STATUS after ring reset");
      end
  
@@ -450,3 +481,11 @@ Testbench of release 1.4: halted, hold with and without output stalls, resets wh
      wait_drivers();
      wait_outputs(last);
      final_status(2'b00);
+@@ -1532,6 +1781,7 @@
+     rec_request = 1'b0;
+     side_busy = 1'b0;
+     rec_busy = 1'b0;
++    rec_pause = 1'b0;
+     side_records_sent = 0;
+     rec_ctus_started = 0;
+     rec_beats_sent = 0;
