@@ -8,10 +8,48 @@ release still builds from its own commit with ``make signoff``.
 ==========  ==========  ========================================================================
 Release     Commit      State
 ==========  ==========  ========================================================================
-1.2         6e7a4ec     not signed off: three goals of the release open
+1.4         none yet    not declared: four bounds open (below); release 1.1 stays in force
+1.2         6e7a4ec     not signed off: three goals of the release missed, and withdrawn
 1.1         a5b6c90     signed off, the release in force
 1.0         f3c57f7     signed off, the base of 1.1
 ==========  ==========  ========================================================================
+
+Release 1.4
+-----------
+
+Release 1.4 lays the frozen RTL (224b374) out again with 39 clusters of spare cells (Spare cells in
+the specification), and then makes a change of function on that routed base as a metal-only ECO:
+STATUS bit 3 ``halted`` and version 2 of ID (Status and halt in the specification, and the
+interface document). The change's RTL, testbench and their documents stand in ``eco/`` as patches
+that ``make patched`` applies to a copy, so ``rtl/`` and ``tb/`` still build the base. The ECO stage
+(``make metal-eco``) synthesizes the patched RTL, finds the logic that it adds to the base by proof
+against the base's nets, maps that logic onto the spare cells' kinds, puts it on spares near the
+nets it joins and routes only the touched nets, with every other wire held. It adds, removes,
+moves and resizes no cell. The base and the ECO'd block each have a sign-off configuration
+(``signoff/crepe_ilf.toml`` and ``signoff/crepe_ilf_eco.toml``) and views of their own; the ECO'd
+block's views are the hand-off. The run record of release 1.4 gives the spare plan, the cone, the
+spares used and the figures before and after.
+
+The clock tree of the base swaps the two buffers ahead of every sink of ``clk`` to SLVT, because
+the spares put the mean arrival at SS over the 403.5 ps that the chip budgets.
+
+Release 1.4 is not declared. The ``--record`` runs of the base (built at 9b7c77b) and of the ECO'd
+block (built at 71335ff) left four items open in ``signoff/pending``: the clock network's power
+(7.018 and 7.024 mW against at most 6.671) and the standard-cell power (17.652 and 17.687 mW
+against at most 17.187) of both builds, and on the ECO'd block the slew of 24 pins over 320 ps and
+setup at SS of +11.9 ps against at least +38 ps. The release run, ``make signoff`` with
+``--release``, has not been made on release 1.4.
+
+Release 1.2's own goals for the clock network's power (at most 5.127 mW), the standard-cell power
+(at most 15.722 mW) and the mean arrival at SS (at most 300 ps) were missed, at 6.451 mW,
+16.967 mW and 397.1 ps, after the tree structures and flavours and the sizing recovery of the
+clock tree record of release 1.2 and the clock-gate hierarchy of the clock gating record of
+release 1.3. Most of the clock power is spent on the core clock, which toggles in nearly every
+cycle and drives the clock pins of 940 gates side by side; the arrival is bound by the stages in
+series from the south pin to the deepest bank. These goals are withdrawn, not met, and their rows
+have left ``signoff/pending``. Release 1.4 bounds the three figures only against a regression from
+release 1.2 (``clock_power_bound_mw``, ``std_cell_power_bound_mw``, ``clock_arrival_budget_ns``),
+which says nothing about the withdrawn goals.
 
 Release 1.2
 -----------

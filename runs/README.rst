@@ -47,4 +47,13 @@ Run                                             Commit   Stage                  
 `Gate enables <clock_gating_1_3.rst>`_          6810eee  synthesized 1.2 netlist, 3 runs      n/a        n/a        n/a        not run   not run  940 gates on the core clock, RTL median 0.49%
 `Hierarchy, round 1 <clock_gating_1_3.rst>`_    scratch  clock tree, 24 parents in the RTL    +16.3      0          +10.0      not run   not run  clock 5.31 mW (estimate), 413.8 ps
 `Hierarchy, round 2 <clock_gating_1_3.rst>`_    scratch  clock tree, 27 parents in the RTL    +17.7      0          +10.0      not run   not run  clock 5.45 mW (estimate), 418.8 ps
+`Spare base, 22 a cluster <eco_1_4.rst>`_       scratch  GDS, sign-off timing                 +49.1      0          +7.6       not run   not run  spares 0.72%, arrival 398.7 ps
+`Spare base, 28 a cluster <eco_1_4.rst>`_       scratch  sign-off equiv, 39 undecided         not run    not run    not run    not run   not run  spare gates tied low
+`Spare gates on reset <eco_1_4.rst>`_           44faeba  GDS, equiv passed                    not run    not run    not run    not run   not run  arrival 403.8 ps, over 403.5
+`Base 1.4, --record <eco_1_4.rst>`_             9b7c77b  sign-off --record, power bounds      +66.3      0          +8.3       not run   not run  clock 7.018 mW, 392.5 ps
+`First metal ECO <eco_1_4.rst>`_                scratch  ECO, the count misses setup          -137.6     not run    +8.1       not run   not run  start of a CTU unregistered
+`Registered start <eco_1_4.rst>`_               scratch  ECO, new paths +154 ps or more       not run    not run    not run    not run   0        136 untouched nets rerouted
+`Wires held <eco_1_4.rst>`_                     9b7c77b  ECO, only 84 nets routed             not run    not run    not run    not run   0        3.3 mm of new wire, M2 to M6
+`ECO 1.4, --record <eco_1_4.rst>`_              71335ff  sign-off --record, slew and goals    +11.9      0          +8.3       not run   not run  frozen 5 of 5, gate-level 24 of 24
+`Repeater chains <eco_1_4.rst>`_                scratch  ECO, not kept                        -148.5     not run    +9.1       not run   not run  slew to 580 ps, buffers ran out
 ==============================================  =======  ===================================  =========  =========  =========  ========  =======  =========================================

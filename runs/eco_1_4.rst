@@ -42,6 +42,86 @@ over the 403.5 ps that the chip budgets and 6.7 ps over release 1.2. The flow no
 buffers that stand ahead of every sink of ``clk`` to SLVT after the tree is built, which gave
 391.5 ps with the port registers 23.8 ps from the mean (``make cell-figures``, commit 9b7c77b).
 
+The change
+----------
+
+The patched RTL (``eco/``) adds four registers (``ctu_start_q`` and ``open_passes[2:0]``), one clock
+gate and the ``halted`` term, and changes the next state of three registers of the ring slave
+(``u_ring.core_read_data[3]``, the STATUS bit of the read multiplexer, and ``u_ring.frame_data[0]``
+and ``[1]``, the ID constant). The cone finder (``scripts/eco/cone.py``) simulated both netlists
+with the same random values on every register and port, proved each candidate net of the base
+equal to the patched net by an SMT solver (44 proofs), and found 24 new nets fed by 33 nets of the
+base. Two registers, ``u_ring.send_index[1]`` and ``[2]``, read differently in the two netlists
+only on codes that the ring's state machine never takes; they were left to sign-off's ``equiv``,
+which proved the ECO'd block equal to the patched netlist. Synthesis mapped the new logic onto the
+spare kinds (39 cells), and the ECO stage put it on spares:
+
+=====================================  =============================================================
+Part                                   Spares (clusters)
+=====================================  =============================================================
+``ctu_start_q``                        ``spare_07_flop_0``, gate ``spare_07_gate`` held open by
+                                       ``spare_07_tiehix1_0``
+``open_passes[2:0]`` and their gate    ``spare_06_flop_0`` to ``_2``, ``spare_06_gate``
+Count, enable and ``halted`` logic     clusters 01, 02, 06, 07, 12 and 13 (39 logic cells)
+=====================================  =============================================================
+
+No new path needed a hold cell (the least hold before routing was 85.5 ps at FF). The stage
+touched 84 nets: 40 new ones and 44 of the base whose pins changed, among them the tie nets of the
+clusters that gave up inputs. Every other net of the base kept its wires exactly (the final DEF
+differs from the base's only in those 84 nets), and the new wiring lies on M2 to M6.
+
+Sign-off of the base and of the ECO'd block
+-------------------------------------------
+
+Both builds were judged by ``--record`` runs of the sign-off command (``--only`` the checks that
+give the recorded figures, with the equivalence, frozen, electrical and, for the ECO'd block,
+gate-level checks): the base built at 9b7c77b and the ECO'd block built at 71335ff, which has the
+same base. The base's run::
+
+   PASS  frozen       7 of 7 items passed, 281 s
+   PASS  equiv        6 of 6 items passed, 566 s
+   PASS  electrical   13 of 13 items passed, 688 s
+   PASS  slack        36 of 36 items passed, 694 s
+   PASS  routing      5 of 5 items passed, 1232 s
+   FAIL  goals        6 of 8 items passed, 0 s
+           fail clock_power_bound_mw: 7.0183 (at most 6.671)
+           fail std_cell_power_bound_mw: 17.652 (at most 17.187)
+
+The ECO'd block's run::
+
+   PASS  frozen       5 of 5 items passed, 283 s
+   PASS  equiv        6 of 6 items passed, 333 s
+   FAIL  electrical   7 of 13 items passed, 824 s
+           fail slew/func/SS: 24 pins over; worst spare_07_bufx2_0/A 0.4966 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 827 s
+   PASS  bench        16 of 16 items passed, 1252 s
+   PASS  gatesim      24 of 24 items passed, 3352 s
+   FAIL  goals        5 of 8 items passed, 0 s
+           fail setup_slack_func_SS_ns: 0.011914 (at least 0.038)
+           fail clock_power_bound_mw: 7.0244 (at most 6.671)
+           fail std_cell_power_bound_mw: 17.687 (at most 17.187)
+
+==============================================  ============  ============  ============
+Figure (sign-off)                               Release 1.2   Base 1.4      ECO'd 1.4
+==============================================  ============  ============  ============
+Setup, ``func`` at SS                           +70.6 ps      +66.3 ps      +11.9 ps
+Hold at FF, ``func`` and ``shift``              +6.7 ps       +8.3 ps       +8.3 ps
+Mean ``clk`` arrival at SS                      397.1 ps      392.5 ps      396.6 ps
+Worst clock-pin slew at TT                      57.0 ps       59.9 ps       59.9 ps
+Port skew                                       44.9 ps       42.9 ps       42.7 ps
+Clock network power, workload at TT             6.451 mW      7.018 mW      7.024 mW
+Standard-cell power                             16.967 mW     17.652 mW     17.687 mW
+Power in all                                    70.289 mW     70.975 mW     71.010 mW
+Cells of synthesis                              87,340        87,340        88,984
+==============================================  ============  ============  ============
+
+The ECO'd block's synthesis count is that of the patched RTL, which synthesis builds anew, not the
+number of cells in the layout, which the ECO leaves as it is. The clock network of the base takes
+0.567 mW more than release 1.2's, while the spares' own gates take 0.014 mW: the tree that the
+builder made on the new placement has 312 ``BUFx12``, 974 ``BUFx8`` and 500 ``BUFx4`` where release
+1.2 had 595, 860 and 349, and its buffers take 0.53 mW more at the same clock wire length (64.9 mm
+against 64.4 mm). The cause of that shift was not found.
+
 What failed on the way
 ----------------------
 
@@ -64,3 +144,16 @@ What failed on the way
   front of changed registers and showed that the hold repair works. It also showed that the
   stage's own check of unchanged cells took a renamed flop for an added cell; that check was
   mended before this base.
+- Sign-off's ``electrical`` check of the ECO'd block fails on slew: 24 pins over the 320 ps limit at
+  SS. The worst, 497 ps, is the input of ``spare_07_bufx2_0``, a buffer that synthesis put between
+  the start of a CTU (a net of the base, driven by an ``INVx1``) and ``ctu_start_q``: the stage put
+  ``ctu_start_q`` and that buffer about 180 um from the driver, beside the count, so the base's
+  inverter drives a long new branch. The outputs of ``ctu_start_q`` and of the count's flops, which
+  are ``SDFHx1``, and ``u_pack.half_valid`` drive long new wires too (360 to 430 ps). Setup met on
+  every new path. Two changes were tried and not kept: putting ``ctu_start_q`` beside its source and
+  hanging every pin more than 40, 60 or 80 um from its driver on a spare buffer, or on a chain of
+  them. With one ``BUFx2`` a cluster the chains ran out of buffers near the count, and the count's
+  setup fell to -148 ps while slews reached 580 ps, because the count's own logic is spread over
+  five clusters. The miss stands in ``signoff/pending``. A fix needs more buffers a cluster or a
+  count kept within one or two clusters, which changes the base.
+
