@@ -55,5 +55,6 @@ Run                                             Commit   Stage                  
 `Registered start <eco_1_4.rst>`_               scratch  ECO, new paths +154 ps or more       not run    not run    not run    not run   0        136 untouched nets rerouted
 `Wires held <eco_1_4.rst>`_                     9b7c77b  ECO, only 84 nets routed             not run    not run    not run    not run   0        3.3 mm of new wire, M2 to M6
 `ECO 1.4, --record <eco_1_4.rst>`_              71335ff  sign-off --record, slew and goals    +11.9      0          +8.3       not run   not run  frozen 5 of 5, gate-level 24 of 24
+`ECO 1.4, whole sign-off <eco_1_4.rst>`_        980170b  sign-off, 30 passed                  +11.9      0          +8.3       not run   0        IR 0.84%, slew and goals fail
 `Repeater chains <eco_1_4.rst>`_                scratch  ECO, not kept                        -148.5     not run    +9.1       not run   not run  slew to 580 ps, buffers ran out
 ==============================================  =======  ===================================  =========  =========  =========  ========  =======  =========================================

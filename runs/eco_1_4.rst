@@ -122,6 +122,23 @@ builder made on the new placement has 312 ``BUFx12``, 974 ``BUFx8`` and 500 ``BU
 1.2 had 595, 860 and 349, and its buffers take 0.53 mW more at the same clock wire length (64.9 mm
 against 64.4 mm). The cause of that shift was not found.
 
+A whole sign-off run of the ECO'd block (started at 980170b, before its pending rows were
+written) ended::
+
+   PASS  lvs          7 of 7 items passed, 511 s
+   PASS  ir           2 of 2 items passed, 2862 s
+   PASS  coverage     3 of 3 items passed, 3358 s
+   PASS  rtl          7 of 7 items passed, 3550 s
+   PASS  gatesim      24 of 24 items passed, 4449 s
+   PASS  drc          3 of 3 items passed, 5326 s
+   PASS  mutants      2 of 2 items passed, 5427 s
+   PASS  faults       1 of 1 items passed, 230 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL crepe_ilf_eco (not signed off): 30 passed; failed: electrical, goals; not applicable: antenna, levels
+
+The static drop was 0.84% (5.8 mV), the drc check drew 136 of the 676 windows, and the mutants
+were caught at 90% and 95% with the four survivors of release 1.3. The base had no whole run.
+
 What failed on the way
 ----------------------
 
