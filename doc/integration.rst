@@ -390,10 +390,10 @@ they equal what has left whenever ``halted`` reads 1 (interface, section Registe
 Spare cells
 -----------
 
-The block carries 39 clusters of spare cells for the chip's own metal-only changes, 28 cells each: 4
-scan flops behind a spare clock gate on the core clock (enable on the core reset, test enable on
-``scan_en``), NAND, NOR, inverters, AOI and OAI gates, XOR and XNOR, a buffer, a delay cell and a tie
-cell of each kind (Spare cells in the specification). They stand on a grid 35.8 um apart, moved off the
+The block carries 39 clusters of spare cells for the chip's own metal-only changes, 30 cells each: 4
+scan flops behind a spare clock gate on a leaf net of the core clock's tree (enable on the core
+reset, test enable on ``scan_en``), NAND, NOR, inverters, AOI and OAI gates, XOR and XNOR, two
+``BUFx2`` and a ``BUFx4f`` for new wires across clusters, a delay cell and a tie cell of each kind (Spare cells in the specification). They stand on a grid 35.8 um apart, moved off the
 macros, so that every flop has a spare gate within 32 um. Their instance names are ``spare_NN_KIND_I``
 (for example ``spare_12_nand2x1_0``, ``spare_12_gate``, ``spare_12_flop_3``), and their places are in
 the DEF of the routed block. The change of release 1.4 uses 39 spare logic cells, one tie-high cell, 4

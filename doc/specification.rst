@@ -666,7 +666,9 @@ The kinds follow from what a change of this RTL's control logic needs. A registe
 or a state machine's next state is an AND-OR term of a few signals (NAND, NOR, AOI21, OAI21, the
 three-input NAND and NOR). A bit of a read multiplexer is an AOI22 and an inverter. A constant comes
 from a tie cell. A counter of a few bits needs flops, an exclusive OR per bit and a gate for its
-enable. The buffer and the delay cell mend the hold of a new path. The counts of the two-input
+enable. The buffers and the delay cell mend the hold of a new path, and the strong buffer takes
+the far pins of a new net off a driver of the smallest size, which can drive no wire across
+several clusters within the slew limit at SS. The counts of the two-input
 gates, the inverters and the AND-OR gates are set so that a counter of three bits with its enable,
 mapped onto these kinds, fits into one cluster. Each cluster holds:
 
@@ -685,26 +687,27 @@ Cell (RVT)            Count  Use
 ``AOI22x1``           1      a bit of a read multiplexer
 ``XOR2x1``            2      counter bits, compares
 ``XNOR2x1``           1
-``BUFx2``             1      hold of a new path, a long wire
+``BUFx2``             2      hold of a new path, a repeater
+``BUFx4f``            1      drives a new wire across clusters from a weak driver
 ``HB1xp67``           1      hold of a new path
 ``TIEHIx1``           1      a constant 1
 ``TIELOx1``           1      ties the cluster's inputs, a constant 0
 ====================  =====  ==========================================================
 
-That is 28 cells and 4.1 um2 a cluster. Clusters stand at the centres of the cells of a square grid
+That is 30 cells and 4.3 um2 a cluster. Clusters stand at the centres of the cells of a square grid
 over the core, with as few cells a side as keep them at most 40 um apart: 7 x 7 points, 35.8 um
 apart on this core. A point that falls on a macro or its 2 um halo moves straight to the nearest
 edge of that macro that opens onto the core, and a point within 20 um of one already taken, in the
-order of the grid's rows from the south, is dropped. On this floorplan that gives 39 clusters, 1,092 cells and
-160 um2, 0.8% of the standard-cell area, with a cluster in the band, in every channel and in the
+order of the grid's rows from the south, is dropped. On this floorplan that gives 39 clusters, 1,170 cells and
+168 um2, 0.8% of the standard-cell area, with a cluster in the band, in every channel and in the
 south gap. The rule that the layout must meet is that every flop of the block has a spare clock
 gate within 32 um, measured straight (not along the grid) between the cells' origins, so that a
 changed cone stays close to the unit whose registers it joins.
 
 Every input of a spare's logic cells and the flops' D pins hang on the cluster's ``TIELOx1``, and
 every logic output is left open. The flops are scan flops like every other, with SE on ``scan_en``,
-stitched into the chains by location, and clocked by the cluster's gate. The gate's clock pin is a
-sink of the core clock's tree, its test enable is ``scan_en``, and its enable is the core reset
+stitched into the chains by location, and clocked by the cluster's gate. The gate's clock pin is on
+the core clock behind the root gate, its test enable is ``scan_en``, and its enable is the core reset
 (the inverted output of the root's reset register). In ``func`` the gate is closed but while the
 core is in reset, so the flops load the tie then and hold 0, and their clock costs only the gate's
 own pin. A gate whose enable were tied low would leave its flops at their power-up value for good,
@@ -718,7 +721,13 @@ The spares are placed after global placement and before the scan chains are stit
 that finds the macros, the core clock, the reset register and ``scan_en`` by query. Detailed
 placement then moves them onto legal sites. They are kept from repair, resizing and removal by the
 don't-touch mark. The flops and the gate take it off while the clock tree is built, because the
-tree builder rewires their clock pins, and get it back before timing repair. The ECO stage of
+tree builder stops at a flop that keeps it, and get it back before timing repair. The gates come
+off the core clock while the tree is built: after it, each joins the net of the tree behind the
+root gate, past the tree's buffers and ahead of every other gate, that has a register or a gate
+nearest to its clock pin. Its clock then arrives as that of any leaf gate of the tree, and it
+costs the tree one pin and a short wire. Left on the core clock as sinks of their own, spread over
+the core on the grid, the 39 gates drew branches of the ungated tree to places that nothing else
+needs (run record of release 1.4). The ECO stage of
 release 1.2 does not touch them.
 
 The spares' cost was stated before the base was laid out:

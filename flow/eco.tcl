@@ -190,13 +190,15 @@ foreach name $inputs {
   set room [worst_room [input_rooms $port]]
   if {$room eq "" || $room >= $hold_room} continue
 
-  # The delay goes between the port and the buffer or inverter that the flow put on it, so the
-  # long net from that cell into the block keeps its wires. Only the two short nets beside the
-  # port are routed anew.
+  # The delay goes between the port and the one cell that the port drives, most often a buffer
+  # or inverter that the flow put on it, so the long net from that cell into the block keeps its
+  # wires and only the two short nets beside the port are routed anew. Where the port drives a
+  # register directly, as a scan input may, the delay stands beside the register and the net from
+  # the port is routed anew.
   set port_net [[$block findBTerm $name] getNet]
   set loads [lmap iterm [$port_net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
-  if {[llength $loads] != 1 || ![regexp {^(BUF|INV)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    error "$name does not end on a single port buffer or inverter"
+  if {[llength $loads] != 1} {
+    error "$name drives [llength $loads] cells, where the stage expects one"
   }
   set load [lindex $loads 0]
   set pin "[[$load getInst] getName]/[[$load getMTerm] getName]"

@@ -103,11 +103,16 @@ proc net_point {reference} {
   return ""
 }
 
+proc distance {first second} {
+  expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
+}
+
 # GROUPS
 # The cells of one group, the new registers and their gate or the cone of one changed register,
-# stay together on the spare clusters nearest to the nets that the group joins. Of the base nets,
-# those that arrive within 150 ps of the group's latest count, so that the latest signal of the
-# base takes the shortest new wire. A changed register counts too.
+# stay together on the spare clusters nearest to the nets that the group joins. A base net counts
+# by its arrival at SS plus ECO_STAGE_DELAY ps for each new cell between it and the group's end,
+# and those within 150 ps of the group's most critical count, so that the base signal with the
+# least time left takes the shortest new wire. A changed register counts too.
 proc net_arrival {reference} {
   set net [$::block findNet [lindex [split $reference /] 1]]
   foreach iterm [$net getITerms] {
@@ -118,38 +123,88 @@ proc net_arrival {reference} {
   return 0.0
 }
 
-set_case_analysis 0 [get_ports scan_en]
 set cells {}
-set group_nets {}
+set readers {}
 foreach line $edits {
   if {[lindex $line 0] ne "cell"} continue
   lassign $line kind id master pins group
   dict set cells $id [list $master $pins $group]
   foreach {pin reference} $pins {
+    if {$pin ne "Y"} { dict lappend readers $reference $id }
+  }
+}
+# New cells from a net to the end of the change, the net's own reader included
+proc levels_after {reference} {
+  if {[dict exists $::levels $reference]} { return [dict get $::levels $reference] }
+  set most 0
+  if {[dict exists $::readers $reference]} {
+    foreach id [dict get $::readers $reference] {
+      set output [dict get [lindex [dict get $::cells $id] 1] Y]
+      set most [expr {max($most, 1 + [levels_after $output])}]
+    }
+  }
+  dict set ::levels $reference $most
+  return $most
+}
+set ::levels {}
+
+set_case_analysis 0 [get_ports scan_en]
+set group_nets {}
+dict for {id cell} $cells {
+  lassign $cell master pins group
+  foreach {pin reference} $pins {
     if {[string match base/* $reference] && [net_point $reference] ne ""} {
-      dict set group_nets $group $reference [list [net_point $reference] [net_arrival $reference]]
+      set arrival [net_arrival $reference]
+      set cells_after [levels_after $reference]
+      dict set group_nets $group $reference [list [net_point $reference] $arrival $cells_after \
+        [expr {$arrival + $cells_after * $::env(ECO_STAGE_DELAY)}]]
     }
   }
 }
 unset_case_analysis [get_ports scan_en]
-set group_points {}
-dict for {group nets} $group_nets {
-  set latest [tcl::mathfunc::max {*}[lmap entry [dict values $nets] { lindex $entry 1 }]]
-  dict for {reference entry} $nets {
-    lassign $entry point arrival
-    if {$arrival >= $latest - 150.0} { dict lappend group_points $group $point }
-    out [format "group %s reads %s, arriving at %.1f ps" $group $reference $arrival]
-  }
-}
+# Ends of a group: the changed registers that it feeds
+set group_ends {}
 foreach line $edits {
   if {[lindex $line 0] ne "target"} continue
   set register [lindex $line 1]
   foreach {id cell} $cells {
     if {[lsearch -exact [lindex $cell 1] [lindex $line 3]] >= 0} {
-      dict lappend group_points [lindex $cell 2] [location [find_register $register]]
+      dict lappend group_ends [lindex $cell 2] [location [find_register $register]]
       break
     }
   }
+}
+# A group's point is the place of a spare cluster where the latest of its base nets, counted with
+# ECO_STAGE_DELAY ps for each new cell after it and ECO_WIRE_DELAY ps for each um from its driver
+# to the point and from the point to the farthest changed register of the group, arrives first.
+set cluster_points [lmap inst [free_spares $::env(SPARE_GATE)] { location $inst }]
+set group_points {}
+dict for {group nets} $group_nets {
+  set best ""
+  set best_point ""
+  foreach candidate $cluster_points {
+    set latest 0.0
+    dict for {reference entry} $nets {
+      lassign $entry point arrival cells_after critical
+      set latest [expr {max($latest, $critical + $::env(ECO_WIRE_DELAY) * [distance $point $candidate] / double($::micron))}]
+    }
+    if {[dict exists $group_ends $group]} {
+      set reach_end [tcl::mathfunc::max {*}[lmap end [dict get $group_ends $group] { distance $candidate $end }]]
+      set latest [expr {$latest + $::env(ECO_WIRE_DELAY) * $reach_end / double($::micron)}]
+    }
+    if {$best eq "" || $latest < $best} {
+      set best $latest
+      set best_point $candidate
+    }
+  }
+  dict set group_points $group [list $best_point]
+  dict for {reference entry} $nets {
+    lassign $entry point arrival cells_after critical
+    out [format "group %s reads %s, arriving at %.1f ps, %d new cells to the end, %.1f um from the group's point" \
+      $group $reference $arrival $cells_after [expr {[distance $point $best_point] / double($::micron)}]]
+  }
+  out [format "group %s at (%.1f, %.1f) um, latest estimated arrival %.1f ps" $group \
+    [expr {[lindex $best_point 0] / double($::micron)}] [expr {[lindex $best_point 1] / double($::micron)}] $best]
 }
 set middle [centroid [concat {*}[dict values $group_points]]]
 
@@ -191,7 +246,11 @@ set gate_of {}
 set flop_of {}
 set high_of {}
 set spare_names {}
-dict for {gate registers} $groups {
+# The group with the most registers chooses first.
+set group_order [lsort -integer -decreasing -index 1 [lmap {gate registers} $groups { list $gate [llength $registers] }]]
+foreach entry $group_order {
+  set gate [lindex $entry 0]
+  set registers [dict get $groups $gate]
   if {[dict exists $direct_points $gate]} {
     set point [centroid [dict get $direct_points $gate]]
   } elseif {[dict exists $group_points 0]} {
@@ -251,24 +310,59 @@ foreach line $chain_lines {
 close $file
 
 # LOGIC
-# A group takes its cells from the cluster nearest to its base nets first, then from the next.
+# The cells go on spares in the order of their inputs, so that each cell's new inputs are placed
+# before it. A cell takes the free spare of its kind whose cluster lies nearest to its group's
+# point and to the spares that drive its new inputs, both counted, so that a chain of cells that
+# overflows one cluster goes on in the next rather than back and forth between them.
 set spare_of {}
-dict for {id cell} $cells {
-  lassign $cell master pins group
-  set point [expr {[dict exists $group_points $group] ? [centroid [dict get $group_points $group]] : $middle}]
-  set spare ""
-  foreach prefix [clusters_by_distance $point] {
-    foreach inst [free_spares $master] {
-      if {[string match ${prefix}_* [$inst getName]]} {
-        set spare $inst
-        break
-      }
+set order {}
+set placed_nets {}
+set left [dict keys $cells]
+while {[llength $left]} {
+  set next {}
+  set ready {}
+  foreach id $left {
+    set waiting 0
+    foreach {pin reference} [lindex [dict get $cells $id] 1] {
+      if {$pin ne "Y" && [string match new/* $reference] && ![dict exists $placed_nets $reference]} { set waiting 1 }
     }
-    if {$spare ne ""} break
+    if {$waiting} { lappend next $id } else { lappend ready $id }
+  }
+  if {![llength $ready]} { error "the change's cells form a loop" }
+  foreach id $ready {
+    lappend order $id
+    dict set placed_nets [dict get [lindex [dict get $cells $id] 1] Y] 1
+  }
+  set left $next
+}
+set driver_of {}
+foreach id $order {
+  lassign [dict get $cells $id] master pins group
+  set point [expr {[dict exists $group_points $group] ? [centroid [dict get $group_points $group]] : $middle}]
+  set inputs {}
+  foreach {pin reference} $pins {
+    if {$pin ne "Y" && [dict exists $driver_of $reference]} { lappend inputs [location [dict get $driver_of $reference]] }
+    if {[string match qn/* $reference] && [dict exists $flop_of [string range $reference 3 end]]} {
+      lappend inputs [location [dict get $flop_of [string range $reference 3 end]]]
+    }
+  }
+  set spare ""
+  set best ""
+  foreach inst [free_spares $master] {
+    set place [location $inst]
+    set cost [expr {abs([lindex $place 0] - [lindex $point 0]) + abs([lindex $place 1] - [lindex $point 1])}]
+    foreach input $inputs {
+      set cost [expr {$cost + abs([lindex $place 0] - [lindex $input 0]) + abs([lindex $place 1] - [lindex $input 1])}]
+    }
+    if {$best eq "" || $cost < $best} {
+      set best $cost
+      set spare $inst
+    }
   }
   if {$spare eq ""} { error "no free spare $master for $id" }
   dict set ::used [$spare getName] $spare
   dict set spare_of $id $spare
+  dict set driver_of [dict get $pins Y] $spare
 }
 
 # CONNECTIONS
@@ -296,6 +390,7 @@ proc plan_net {reference} {
   return $net
 }
 
+set ::eco_pins {}
 proc reconnect {iterm net} {
   set old [$iterm getNet]
   if {$old ne "NULL"} {
@@ -303,6 +398,7 @@ proc reconnect {iterm net} {
     $iterm disconnect
   }
   $iterm connect $net
+  if {[$iterm isInputSignal]} { lappend ::eco_pins $iterm }
 }
 
 dict for {id spare} $spare_of {
@@ -342,6 +438,161 @@ dict for {gate high} $high_of {
   dict set touched [$net getName] 1
   out "[$spare_gate getName] held open by [$high getName]"
 }
+
+# LONG NETS
+# The logic spares are of the smallest size, and many drivers of the base are too: neither drives
+# a new wire across several clusters within the slew limit, and a base driver slows its own paths
+# under the new load. Where pins of the change lie more than ECO_BUFFER_REACH um from their net's
+# driver, a spare buffer of the cluster nearest to the driver, the strongest kind first, takes
+# those pins on a net of its own. The driver then sees one buffer input a short way off.
+set reach [expr {$::env(ECO_BUFFER_REACH) * $micron}]
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+set ::eco_buffers {}
+# Puts the pins of a net behind a spare buffer beside its driver: the strong buffer if one stands
+# within half the reach of the driver, else the nearest buffer of either kind if it stands within
+# half the way to the farthest pin. Returns the buffer, or nothing where none stands so near.
+proc drive_pins {net pins} {
+  set point [location [net_driver $net]]
+  set far [tcl::mathfunc::max {*}[lmap pin $pins { distance $point [location [$pin getInst]] }]]
+  set buffer ""
+  set candidate [nearest [free_spares BUFx4f_ASAP7_75t_R] $point]
+  if {$candidate ne "" && [distance [location $candidate] $point] <= $::reach / 2} { set buffer $candidate }
+  if {$buffer eq ""} {
+    set candidate [nearest [concat [free_spares BUFx4f_ASAP7_75t_R] [free_spares BUFx2_ASAP7_75t_R]] $point]
+    if {$candidate ne "" && [distance [location $candidate] $point] <= max($far / 2, $::reach / 2)} {
+      set buffer $candidate
+    }
+  }
+  if {$buffer eq ""} { return "" }
+  dict set ::used [$buffer getName] $buffer
+  $buffer setDoNotTouch 0
+  reconnect [$buffer findITerm A] $net
+  set driven [odb::dbNet_create $::block eco_drive_[dict size $::eco_buffers]]
+  reconnect [$buffer findITerm Y] $driven
+  dict set ::touched [$driven getName] 1
+  dict set ::eco_buffers [$buffer getName] $buffer
+  foreach pin $pins {
+    set inst [$pin getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    reconnect $pin $driven
+    $inst setDoNotTouch $kept
+  }
+  return $buffer
+}
+# Puts the pins of a net that a buffer of the stage drives behind a repeater: the free spare
+# buffer nearest to the middle of the way from that buffer to the pins, the strong kind if it
+# stands within 15 um more, when it stands within a quarter of that way from the middle.
+proc repeat_pins {net pins} {
+  set start [location [net_driver $net]]
+  set goal [centroid [lmap pin $pins { location [$pin getInst] }]]
+  set middle [list [expr {([lindex $start 0] + [lindex $goal 0]) / 2}] [expr {([lindex $start 1] + [lindex $goal 1]) / 2}]]
+  set strong [nearest [free_spares BUFx4f_ASAP7_75t_R] $middle]
+  set weak [nearest [free_spares BUFx2_ASAP7_75t_R] $middle]
+  set buffer $strong
+  if {$strong eq "" || ($weak ne "" && [distance [location $strong] $middle] > [distance [location $weak] $middle] + 15 * $::micron)} {
+    set buffer $weak
+  }
+  if {$buffer eq "" || [distance [location $buffer] $middle] > [distance $start $goal] / 4} { return "" }
+  dict set ::used [$buffer getName] $buffer
+  $buffer setDoNotTouch 0
+  reconnect [$buffer findITerm A] $net
+  set driven [odb::dbNet_create $::block eco_drive_[dict size $::eco_buffers]]
+  reconnect [$buffer findITerm Y] $driven
+  dict set ::touched [$driven getName] 1
+  dict set ::eco_buffers [$buffer getName] $buffer
+  foreach pin $pins {
+    set inst [$pin getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    reconnect $pin $driven
+    $inst setDoNotTouch $kept
+  }
+  return $buffer
+}
+# Pins of the change on a net: those that the stage connected and that are still on it
+proc change_pins {net} {
+  set pins {}
+  foreach iterm [lsort -unique $::eco_pins] {
+    if {[$iterm getNet] eq $net} { lappend pins $iterm }
+  }
+  return $pins
+}
+proc bufferable {net} {
+  if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} { return 0 }
+  set driver [net_driver $net]
+  expr {$driver ne "" && ![string match TIE* [[$driver getMaster] getName]]}
+}
+
+set far_pins {}
+foreach iterm [lsort -unique $::eco_pins] {
+  set net [$iterm getNet]
+  if {![bufferable $net]} continue
+  if {[distance [location [net_driver $net]] [location [$iterm getInst]]] > $reach} {
+    dict lappend far_pins [$net getName] $iterm
+  }
+}
+dict for {name pins} $far_pins {
+  set net [$block findNet $name]
+  set driver [net_driver $net]
+  set far [tcl::mathfunc::max {*}[lmap pin $pins { distance [location $driver] [location [$pin getInst]] }]]
+  set buffer [drive_pins $net $pins]
+  if {$buffer eq ""} {
+    out [format "long net %s from %s: %d pins up to %.1f um off, no spare buffer near enough, left" \
+      $name [$driver getName] [llength $pins] [expr {$far / double($micron)}]]
+    continue
+  }
+  out [format "long net %s from %s: %d pins up to %.1f um off through %s, %.1f um from the driver" \
+    $name [$driver getName] [llength $pins] [expr {$far / double($micron)}] [$buffer getName] \
+    [expr {[distance [location $buffer] [location $driver]] / double($micron)}]]
+}
+out "long nets: [dict size $::eco_buffers] spare buffers"
+
+# SLEW OF THE NEW NETS
+# Estimated from placement at SS, a net whose pins of the change see more than ECO_SLEW_TARGET ps
+# puts them behind a spare buffer beside its driver, or, where a buffer of the stage drives it
+# already, behind a repeater halfway to them, in up to three rounds.
+estimate_parasitics -placement
+set slew_left {}
+for {set round 1} {$round <= 3} {incr round} {
+  set changed 0
+  set slew_left {}
+  foreach name [lsort [dict keys $touched]] {
+    set net [$block findNet $name]
+    if {![bufferable $net]} continue
+    set pins [change_pins $net]
+    if {![llength $pins]} continue
+    set worst [tcl::mathfunc::max {*}[lmap pin $pins { get_property [sta::db_to_sta_pin $pin] slew_max }]]
+    if {$worst <= $::env(ECO_SLEW_TARGET)} continue
+    set driver [net_driver $net]
+    if {[dict exists $::eco_buffers [$driver getName]]} {
+      set buffer [repeat_pins $net $pins]
+      set how "a repeater"
+    } else {
+      set buffer [drive_pins $net $pins]
+      set how "a buffer"
+    }
+    if {$buffer eq ""} {
+      dict set slew_left $name [list [$driver getName] $worst]
+      continue
+    }
+    out [format "slew: %s from %s read %.1f ps at %d pins, now through %s %s" $name [$driver getName] $worst \
+      [llength $pins] $how [$buffer getName]]
+    set changed 1
+  }
+  if {!$changed} break
+  estimate_parasitics -placement
+}
+dict for {name entry} $slew_left {
+  out [format "slew: %s from %s reads %.1f ps, no spare buffer near enough, left" $name {*}$entry]
+}
+out "buffers of the stage: [dict size $::eco_buffers]"
+
 foreach inst [dict values $::used] { $inst setDoNotTouch 1 }
 out [format "edits: %d spare cells, %d flops, %d gates, %d nets touched" [dict size $spare_of] \
   [dict size $flop_of] [dict size $gate_of] [dict size $touched]]

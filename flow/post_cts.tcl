@@ -59,6 +59,59 @@ foreach {sram source} $::sram_clock_sources {
 }
 detailed_placement
 
+# SPARE CLOCK GATES
+# Each spare gate joins the net of the tree behind the root gate, past its buffers but before any
+# other gate, that has a register or a gate within the least distance of the spare gate's clock
+# pin. Its clock then arrives as that of every other leaf gate, and it costs the tree one pin and
+# a short wire.
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  list $x $y
+}
+set root ""
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match *u_root_gate* [$inst getName]]} {
+    set root $inst
+  }
+}
+if {$root eq ""} { utl::error FLW 966 "No root clock gate to hang the spare gates on." }
+set leaf_points {}
+set pending [list [[$root findITerm GCLK] getNet]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} continue
+    set inst [$load getInst]
+    if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} { lappend pending $output }
+    } elseif {![[$inst getMaster] isBlock]} {
+      lappend leaf_points [list [pin_point $load] $net]
+    }
+  }
+}
+set spare_stub 0.0
+foreach name $::spare_gates {
+  set inst [$block findInst $name]
+  set pin [$inst findITerm CLK]
+  lassign [pin_point $pin] x y
+  set best ""
+  set best_distance ""
+  foreach entry $leaf_points {
+    lassign [lindex $entry 0] sink_x sink_y
+    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [lindex $entry 1]
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { utl::error FLW 967 "The root gate's tree has no net for $name." }
+  $pin connect $best
+  set spare_stub [expr {$spare_stub + $best_distance / double([$block getDbUnitsPerMicron])}]
+}
+utl::info FLW 968 [format "Hung %d spare clock gates on the tree behind the root gate, %.1f um from a sink on average." \
+  [llength $::spare_gates] [expr {$spare_stub / max(1, [llength $::spare_gates])}]]
+
 # COMMON FEED IN SLVT
 # The buffers from the clk port down to the point where the root gate's branch and the free
 # clock part take the SLVT flavour of their size. Every register's clock passes them, so the

@@ -2,6 +2,20 @@ set block [ord::get_db_block]
 source flow/spares.tcl
 protect_spares 0 clocked
 
+# SPARE CLOCK GATES
+# The spare gates come off the core clock while the tree is built, and post_cts.tcl hangs each on
+# the nearest net of the tree that already clocks registers or gates behind the root gate. As
+# sinks of their own, spread over the core on a grid, they drew branches of the ungated tree to
+# places that nothing else needs: 128 buffers and 0.58 mW more than release 1.2 (run record of
+# release 1.4).
+set ::spare_gates {}
+foreach inst [$block getInsts] {
+  if {![string match spare_*_gate [$inst getName]]} continue
+  [$inst findITerm CLK] disconnect
+  lappend ::spare_gates [$inst getName]
+}
+utl::info FLW 965 "Took [llength $::spare_gates] spare clock gates off the core clock."
+
 # SRAM CLOCK PINS
 # The SRAMs come off their clock net while the tree is built, because the tree builder would
 # otherwise clock them from a macro tree of their own, far ahead of their registers.
@@ -34,6 +48,7 @@ set leaf_gates {}
 set tree_gates 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || [string match *u_root_gate* [$inst getName]]} continue
+  if {[lsearch -exact $::spare_gates [$inst getName]] >= 0} continue
   $inst swapMaster $gate_master
   set load 0.0
   set xs {}
