@@ -396,11 +396,12 @@ reset, test enable on ``scan_en``), NAND, NOR, inverters, AOI and OAI gates, XOR
 ``BUFx2`` and a ``BUFx4f`` for new wires across clusters, a delay cell and a tie cell of each kind (Spare cells in the specification). They stand on a grid 35.8 um apart, moved off the
 macros, so that every flop has a spare gate within 32 um. Their instance names are ``spare_NN_KIND_I``
 (for example ``spare_12_nand2x1_0``, ``spare_12_gate``, ``spare_12_flop_3``), and their places are in
-the DEF of the routed block. The change of release 1.4 uses 39 spare logic cells, one tie-high cell, 4
-flops and 2 gates, in clusters 01, 02, 06, 07, 12 and 13, between x = 90 and 130 um in the south gap
-and the band; the run record of release 1.4 lists them and ``make spare-picture`` draws them. A spare's
-inputs hang on its cluster's ``TIELOx1`` and its outputs are open; a change moves inputs off the tie
-and leaves the tie cell in place.
+the DEF of the routed block. The change of release 1.4 uses 39 spare logic cells, 23 spare
+buffers for its long and slow nets, one tie-high cell, 4 flops and 2 gates: the logic, flops and
+gates in clusters 01, 02, 03, 08, 14, 15, 16 and 22, around the points (93, 20), (129, 19) and (199, 92)
+um, and buffers in those and in clusters 06, 07, 09, 13, 17 and 20; the run record of release 1.4 lists them and
+``make spare-picture`` draws them. A spare's inputs hang on its cluster's ``TIELOx1`` and its
+outputs are open; a change moves inputs off the tie and leaves the tie cell in place.
 
 Static IR drop
 --------------
