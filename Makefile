@@ -360,6 +360,12 @@ TYPICAL_LIBS = $(foreach vt,RVT LVT SLVT,\
 # (TREE_FIGURES below).
 CLOCK_ACTIVITY ?=
 CLOCK_NET_ACTIVITY = $(if $(CLOCK_ACTIVITY),,$(TREE_FIGURES)/workload.nets)
+# Depth of the tree at the clock tree stage, behind the root gate and from the clk port
+.PHONY: clock-depth
+clock-depth: THREADS = $(FIGURE_THREADS)
+clock-depth: $(RESULTS)/4_cts.odb flow/clock_depth.tcl
+	$(FLOW_SCRIPT)flow/clock_depth.tcl $(FIGURE_LOGS) RUN_LOG_NAME_STEM=clock_depth | grep '^FIGURE'
+
 .PHONY: clock-estimate
 clock-estimate: THREADS = $(FIGURE_THREADS)
 clock-estimate: $(RESULTS)/4_cts.odb flow/clock_estimate.tcl $(CLOCK_NET_ACTIVITY)
