@@ -57,4 +57,8 @@ Run                                             Commit   Stage                  
 `ECO 1.4, --record <eco_1_4.rst>`_              71335ff  sign-off --record, slew and goals    +11.9      0          +8.3       not run   not run  frozen 5 of 5, gate-level 24 of 24
 `ECO 1.4, whole sign-off <eco_1_4.rst>`_        980170b  sign-off, 30 passed                  +11.9      0          +8.3       not run   0        IR 0.84%, slew and goals fail
 `Repeater chains <eco_1_4.rst>`_                scratch  ECO, not kept                        -148.5     not run    +9.1       not run   not run  slew to 580 ps, buffers ran out
+`First timing placement <eco_1_4.rst>`_         scratch  ECO, not kept                        -35.9      not run    not run    not run   not run  groups on clusters 16 to 19
+`Spare gates off the tree <eco_1_4.rst>`_       cb19a89  sign-off --record, power bounds      +52.1      0          +6.7       not run   not run  clock 6.785 mW, 384.8 ps
+`ECO placed by timing <eco_1_4.rst>`_           cb19a89  sign-off --record, power bounds      +52.8      0          +6.7       not run   not run  electrical passed, 69 spares used
+`Tree depth against 1.2 <eco_1_4.rst>`_         6e1a90b  clock tree, both builds              n/a        n/a        n/a        not run   not run  378 buffers behind the root gate, 1.2 270
 ==============================================  =======  ===================================  =========  =========  =========  ========  =======  =========================================
