@@ -86,6 +86,12 @@ placements differ only where detailed placement made room for the clusters. Sign
 check on the base built at cb19a89 read 6.785 mW of clock network and 17.338 mW of standard
 cells, against bounds of 6.671 and 17.187 mW; both rows stand in ``signoff/pending``.
 
+One probe of the tree builder was made on the same placement (a scratch clock tree stage at four
+threads, which gave the base's tree exactly without the bound): a bound of 35 ps on all skew,
+release 1.2's spread, in place of none. The builder then made 3,093 buffers with a latency of
+457.3 to 492.9 ps, and 356 behind the root gate, so the bound was not kept. No setting of the tree
+was changed for release 1.4.
+
 The change
 ----------
 
