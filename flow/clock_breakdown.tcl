@@ -322,10 +322,16 @@ proc measure {label} {
   out [format "  %-36s insertion %5.1f to %5.1f ps, mean %5.1f ps; worst setup %5.1f ps, hold %5.1f ps" $label \
     $low $high $mean [worst_slack -max] [worst_slack -min]]
 }
+# The spare gates keep the don't-touch mark and their master; the what-if leaves them as built.
+set ::kept_spares 0
 proc swap_to_slvt {kind} {
   set swapped 0
   dict for {name node} $::tree {
     if {[dict get $node kind] ne $kind} continue
+    if {[[dict get $node inst] isDoNotTouch]} {
+      incr ::kept_spares
+      continue
+    }
     set type [dict get $node type]
     if {![regsub {_ASAP7_75t_(R|L)$} $type _ASAP7_75t_SL faster]} continue
     replace_cell [sta::db_to_sta_inst [dict get $node inst]] $faster
@@ -343,7 +349,7 @@ set_timing_derate -early -clock 0.95
 set_timing_derate -late -clock 1.05
 begin_trial
 measure "[swap_to_slvt buffer] tree buffers in SLVT"
-measure "and [swap_to_slvt gate] clock gates in SLVT"
+measure "and [swap_to_slvt gate] clock gates in SLVT ($::kept_spares kept as built)"
 end_trial -undo
 measure "as built, again"
 close $report
