@@ -229,7 +229,7 @@ result.
        on the clusters nearest to the latest base signals, and checks each new path before routing.
        The specification no longer argues from the pitch.
      - the ECO stage's report; sign-off ``slack`` and ``electrical`` on the ECO'd block
-     - see the run record of release 1.4
+     - passed: slack 36 of 36 and electrical 13 of 13 in the release run of 7c0c339
    * - H3
      - The grid was given as 40 um pitch and 35.8 um spacing, and the 32 um reach holds only when
        measured straight.
@@ -237,7 +237,7 @@ result.
      - The specification gives the grid as cells at most 40 um apart (35.8 um here) and the reach
        as a straight distance between origins.
      - ``make cell-figures`` (farthest flop from a spare gate)
-     - passed: 28.5 um
+     - passed: 27.9 um (release run of 7c0c339)
    * - H4
      - "8 in the output FIFO, the spare entry and the output register" read as 8 in all, and the
        bounds hold only at ``LANES`` = 2.
@@ -271,7 +271,7 @@ result.
      - none
      - Synthesis and the ECO keep the polarity that the patched netlist gives.
      - sign-off ``equiv`` of the ECO'd block against the patched netlist
-     - see the run record of release 1.4
+     - passed: 6 of 6 in the release run of 7c0c339
    * - H9
      - The cluster count of 39 cannot be rechecked from the documents without the halo and the order
        in which close points are dropped.

@@ -8,7 +8,7 @@ release still builds from its own commit with ``make signoff``.
 ==========  ==========  ========================================================================
 Release     Commit      State
 ==========  ==========  ========================================================================
-1.4         none yet    not declared: four bounds open (below); release 1.1 stays in force
+1.4         7c0c339     not signed off: two power bounds open on both builds (below)
 1.2         6e7a4ec     not signed off: three goals of the release missed, and withdrawn
 1.1         a5b6c90     signed off, the release in force
 1.0         f3c57f7     signed off, the base of 1.1
@@ -33,12 +33,20 @@ spares used and the figures before and after.
 The clock tree of the base swaps the two buffers ahead of every sink of ``clk`` to SLVT, because
 the spares put the mean arrival at SS over the 403.5 ps that the chip budgets.
 
-Release 1.4 is not declared. The ``--record`` runs of the base (built at 9b7c77b) and of the ECO'd
-block (built at 71335ff) left four items open in ``signoff/pending``: the clock network's power
-(7.018 and 7.024 mW against at most 6.671) and the standard-cell power (17.652 and 17.687 mW
-against at most 17.187) of both builds, and on the ECO'd block the slew of 24 pins over 320 ps and
-setup at SS of +11.9 ps against at least +38 ps. The release run, ``make signoff`` with
-``--release``, has not been made on release 1.4.
+Release 1.4 is commit 7c0c339. Its release run, ``make signoff`` in a clean clone with an empty
+build folder and the sign-off command run with ``--release`` on both configurations one after the
+other, ended ``SIGNOFF FAIL crepe_ilf (not signed off): 31 passed; failed: goals`` and
+``SIGNOFF FAIL crepe_ilf_eco (not signed off): 31 passed; failed: goals``. Two goals are open on
+each build (``signoff/pending``): the clock network's power, 6.785 and 6.791 mW against at most
+6.671 mW (and 6.77 mW in any case), and the standard-cell power, 17.338 and 17.378 mW against at
+most 17.187 mW. The tree that the builder made on the placement with spares is one level deeper
+behind the root gate than release 1.2's, and its cause was not found (run record of release 1.4).
+Every other target of the release was met in that run: setup +52.1 and +52.8 ps at SS, hold
++6.7 ps at FF, mean arrival 384.8 ps at SS, the frozen check with ``base_layers`` kept, the
+patched bench and gate-level runs, DRC, LVS and IR drop. The project's ``make clock-breakdown``
+stopped on the base in that run, because its what-if tried to resize the spare gates; the script
+was mended after the release commit. Release 1.4 is not signed off, and release 1.1 stays in
+force.
 
 Release 1.2's own goals for the clock network's power (at most 5.127 mW), the standard-cell power
 (at most 15.722 mW) and the mean arrival at SS (at most 300 ps) were missed, at 6.451 mW,

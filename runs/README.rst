@@ -62,4 +62,5 @@ Run                                             Commit   Stage                  
 `ECO placed by timing <eco_1_4.rst>`_           cb19a89  sign-off --record, power bounds      +52.8      0          +6.7       not run   not run  electrical passed, 69 spares used
 `Tree depth against 1.2 <eco_1_4.rst>`_         6e1a90b  clock tree, both builds              n/a        n/a        n/a        not run   not run  378 buffers behind the root gate, 1.2 270
 `Skew bound on the tree <eco_1_4.rst>`_         scratch  clock tree, not kept                 n/a        n/a        n/a        not run   not run  3,093 buffers, latency 457 to 493 ps
+`Release 1.4 <eco_1_4.rst>`_                    7c0c339  sign-off --release, power bounds     +52.8      0          +6.7       not run   0        clock 6.791 mW, IR 0.85%, 31 passed
 ==============================================  =======  ===================================  =========  =========  =========  ========  =======  =========================================

@@ -147,71 +147,59 @@ path of the base, and +8.1 ps of hold at FF, with no slew over the limit.
 Sign-off of the base and of the ECO'd block
 -------------------------------------------
 
-Both builds were judged by ``--record`` runs of the sign-off command (``--only`` the checks that
-give the recorded figures, with the equivalence, frozen, electrical and, for the ECO'd block,
-gate-level checks): the base built at 9b7c77b and the ECO'd block built at 71335ff, which has the
-same base. The base's run::
+Release run of 7c0c339: ``make signoff`` in a clean clone with an empty build folder, the sign-off
+command with ``--release``, the base first and then the ECO'd block. The base::
 
-   PASS  frozen       7 of 7 items passed, 281 s
-   PASS  equiv        6 of 6 items passed, 566 s
-   PASS  electrical   13 of 13 items passed, 688 s
-   PASS  slack        36 of 36 items passed, 694 s
-   PASS  routing      5 of 5 items passed, 1232 s
+   PASS  frozen       7 of 7 items passed, 444 s
+   PASS  lvs          7 of 7 items passed, 709 s
+   PASS  electrical   13 of 13 items passed, 836 s
+   PASS  slack        36 of 36 items passed, 851 s
+   PASS  ir           2 of 2 items passed, 2709 s
+   PASS  gatesim      24 of 24 items passed, 3140 s
+   PASS  drc          3 of 3 items passed, 3660 s
+   PASS  mutants      2 of 2 items passed, 3770 s
    FAIL  goals        6 of 8 items passed, 0 s
-           fail clock_power_bound_mw: 7.0183 (at most 6.671)
-           fail std_cell_power_bound_mw: 17.652 (at most 17.187)
+           fail clock_power_bound_mw: 6.7848 (at most 6.671)
+           fail std_cell_power_bound_mw: 17.338 (at most 17.187)
+   SIGNOFF FAIL crepe_ilf (not signed off): 31 passed; failed: goals; not applicable: antenna, levels
 
-The ECO'd block's run::
+The ECO'd block::
 
-   PASS  frozen       5 of 5 items passed, 283 s
-   PASS  equiv        6 of 6 items passed, 333 s
-   FAIL  electrical   7 of 13 items passed, 824 s
-           fail slew/func/SS: 24 pins over; worst spare_07_bufx2_0/A 0.4966 ns (at most 0.32)
-   PASS  slack        36 of 36 items passed, 827 s
-   PASS  bench        16 of 16 items passed, 1252 s
-   PASS  gatesim      24 of 24 items passed, 3352 s
-   FAIL  goals        5 of 8 items passed, 0 s
-           fail setup_slack_func_SS_ns: 0.011914 (at least 0.038)
-           fail clock_power_bound_mw: 7.0244 (at most 6.671)
-           fail std_cell_power_bound_mw: 17.687 (at most 17.187)
+   PASS  frozen       5 of 5 items passed, 334 s
+   PASS  equiv        6 of 6 items passed, 420 s
+   PASS  electrical   13 of 13 items passed, 682 s
+   PASS  slack        36 of 36 items passed, 689 s
+   PASS  bench        16 of 16 items passed, 822 s
+   PASS  gatesim      24 of 24 items passed, 2819 s
+   PASS  drc          3 of 3 items passed, 3336 s
+   FAIL  goals        6 of 8 items passed, 0 s
+           fail clock_power_bound_mw: 6.791 (at most 6.671)
+           fail std_cell_power_bound_mw: 17.378 (at most 17.187)
+   SIGNOFF FAIL crepe_ilf_eco (not signed off): 31 passed; failed: goals; not applicable: antenna, levels
+
+``make signoff`` also listed ``clock-breakdown`` as failed on the base: its what-if of SLVT gates
+tried to resize the spare gates, which keep the don't-touch mark. The script now leaves them as
+built; run after the release on an identical build with that run's parasitics, it gave a mean of
+384.7 ps at SS, 320.5 ps with every tree cell but the 39 spare gates in SLVT.
 
 ==============================================  ============  ============  ============
-Figure (sign-off)                               Release 1.2   Base 1.4      ECO'd 1.4
+Figure (sign-off, release run)                  Release 1.2   Base 1.4      ECO'd 1.4
 ==============================================  ============  ============  ============
-Setup, ``func`` at SS                           +70.6 ps      +66.3 ps      +11.9 ps
-Hold at FF, ``func`` and ``shift``              +6.7 ps       +8.3 ps       +8.3 ps
-Mean ``clk`` arrival at SS                      397.1 ps      392.5 ps      396.6 ps
-Worst clock-pin slew at TT                      57.0 ps       59.9 ps       59.9 ps
-Port skew                                       44.9 ps       42.9 ps       42.7 ps
-Clock network power, workload at TT             6.451 mW      7.018 mW      7.024 mW
-Standard-cell power                             16.967 mW     17.652 mW     17.687 mW
-Power in all                                    70.289 mW     70.975 mW     71.010 mW
+Setup, ``func`` at SS                           +70.6 ps      +52.1 ps      +52.8 ps
+Hold at FF, ``func`` and ``shift``              +6.7 ps       +6.7 ps       +6.7 ps
+Mean ``clk`` arrival at SS                      397.1 ps      384.8 ps      384.8 ps
+Worst clock-pin slew at TT                      57.0 ps       55.6 ps       55.6 ps
+Port skew                                       44.9 ps       26.4 ps       26.3 ps
+Clock network power, workload at TT             6.451 mW      6.785 mW      6.791 mW
+Standard-cell power                             16.967 mW     17.338 mW     17.378 mW
+Power in all                                    70.289 mW     70.66 mW      70.70 mW
+Static IR drop                                  0.82%         0.85%         0.85%
+Least hold room at an undriven input            10.2 ps       10.0 ps       10.0 ps
 Cells of synthesis                              87,340        87,340        88,984
 ==============================================  ============  ============  ============
 
 The ECO'd block's synthesis count is that of the patched RTL, which synthesis builds anew, not the
-number of cells in the layout, which the ECO leaves as it is. The clock network of the base takes
-0.567 mW more than release 1.2's, while the spares' own gates take 0.014 mW: the tree that the
-builder made on the new placement has 312 ``BUFx12``, 974 ``BUFx8`` and 500 ``BUFx4`` where release
-1.2 had 595, 860 and 349, and its buffers take 0.53 mW more at the same clock wire length (64.9 mm
-against 64.4 mm). The cause of that shift was not found.
-
-A whole sign-off run of the ECO'd block (started at 980170b, before its pending rows were
-written) ended::
-
-   PASS  lvs          7 of 7 items passed, 511 s
-   PASS  ir           2 of 2 items passed, 2862 s
-   PASS  coverage     3 of 3 items passed, 3358 s
-   PASS  rtl          7 of 7 items passed, 3550 s
-   PASS  gatesim      24 of 24 items passed, 4449 s
-   PASS  drc          3 of 3 items passed, 5326 s
-   PASS  mutants      2 of 2 items passed, 5427 s
-   PASS  faults       1 of 1 items passed, 230 s
-   PASS  record       19 of 19 items passed, 0 s
-   SIGNOFF FAIL crepe_ilf_eco (not signed off): 30 passed; failed: electrical, goals; not applicable: antenna, levels
-
-The static drop was 0.84% (5.8 mV), the drc check drew 136 of the 676 windows, and the mutants
-were caught at 90% and 95% with the four survivors of release 1.3. The base had no whole run.
+number of cells in the layout, which the ECO leaves as it is.
 
 What failed on the way
 ----------------------
