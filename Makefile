@@ -366,6 +366,12 @@ clock-depth: THREADS = $(FIGURE_THREADS)
 clock-depth: $(RESULTS)/4_cts.odb flow/clock_depth.tcl
 	$(FLOW_SCRIPT)flow/clock_depth.tcl $(FIGURE_LOGS) RUN_LOG_NAME_STEM=clock_depth | grep '^FIGURE'
 
+# Arrival at each gate on the core clock and the time of the tree below it, at the clock tree stage
+.PHONY: clock-branches
+clock-branches: THREADS = $(FIGURE_THREADS)
+clock-branches: $(RESULTS)/4_cts.odb flow/clock_branches.tcl
+	$(FLOW_SCRIPT)flow/clock_branches.tcl $(FIGURE_LOGS) RUN_LOG_NAME_STEM=clock_branches | grep '^FIGURE'
+
 .PHONY: clock-estimate
 clock-estimate: THREADS = $(FIGURE_THREADS)
 clock-estimate: $(RESULTS)/4_cts.odb flow/clock_estimate.tcl $(CLOCK_NET_ACTIVITY)
