@@ -2,7 +2,7 @@ name,figure,value
 crepe_ilf,bench_ctu_cycles,3249
 crepe_ilf,cell_area_um2,20580.1
 crepe_ilf,clock_arrival_budget_ns,0.384753
-crepe_ilf,clock_power_bound_mw,6.78477
+crepe_ilf,clock_power_bound_mw,6.34959
 crepe_ilf,core_area_um2,62902.1
 crepe_ilf,die_area_um2,64537.8
 crepe_ilf,excepted_endpoints,432
@@ -10,9 +10,9 @@ crepe_ilf,exceptions,14
 crepe_ilf,hold_slack_ns,0.00674
 crepe_ilf,max_delays_ns,0.943
 crepe_ilf,period_ns,0.943
-crepe_ilf,power_mw,70.6604
+crepe_ilf,power_mw,70.2048
 crepe_ilf,setup_slack_ns,0.052094
-crepe_ilf,std_cell_power_bound_mw,17.3384
+crepe_ilf,std_cell_power_bound_mw,16.8824
 crepe_ilf,synth_cells,87340
 crepe_ilf,timed_endpoints,143824
 crepe_ilf,wire_length_um,1.1675e+06
