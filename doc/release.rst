@@ -8,7 +8,7 @@ release still builds from its own commit with ``make signoff``.
 ==========  ==========  ========================================================================
 Release     Commit      State
 ==========  ==========  ========================================================================
-1.4         7c0c339     not signed off: two power bounds open on both builds (below)
+1.4         7c0c339     not signed off: two power bounds open; met on the base from 8f6bb69 (below)
 1.2         6e7a4ec     not signed off: three goals of the release missed, and withdrawn
 1.1         a5b6c90     signed off, the release in force
 1.0         f3c57f7     signed off, the base of 1.1
@@ -47,6 +47,20 @@ patched bench and gate-level runs, DRC, LVS and IR drop. The project's ``make cl
 stopped on the base in that run, because its what-if tried to resize the spare gates; the script
 was mended after the release commit. Release 1.4 is not signed off, and release 1.1 stays in
 force.
+
+The cause of the two misses was found after that run: on the placement with spares the trees below
+the gates whose trees take longest came out 14 ps faster than in release 1.2, and the tree builder
+spent that time on one more level of buffers on the core clock. From 8f6bb69 on the tree's leaves
+aim at 45 ps at the registers in place of the libraries' 37.5 ps, which restores those trees'
+time and leaves 253 buffers behind the root gate (run record of release 1.4, section The extra
+level and the leaves' slew aim). The release run of 700bac1 read 6.350 mW of clock network and
+16.882 mW of standard cells on the base, within both bounds, with setup +50.1 ps, hold +6.8 ps and a
+mean arrival of 391.8 ps; it failed only ``goals`` and ``record``, on the two pending rows under
+which nothing failed any more and on the two power figures recorded from the build at cb19a89.
+On the ECO'd block of the same build sign-off's power check read 6.354 mW and 16.919 mW (a
+``--record`` run, committed at b375a9c with the base's at 46bfe14); the pending list is empty from
+b092087 on. Release 1.4 stays not signed off until a release run of a commit that carries those
+records passes on both configurations.
 
 Release 1.2's own goals for the clock network's power (at most 5.127 mW), the standard-cell power
 (at most 15.722 mW) and the mean arrival at SS (at most 300 ps) were missed, at 6.451 mW,

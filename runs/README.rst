@@ -63,4 +63,7 @@ Run                                             Commit   Stage                  
 `Tree depth against 1.2 <eco_1_4.rst>`_         6e1a90b  clock tree, both builds              n/a        n/a        n/a        not run   not run  378 buffers behind the root gate, 1.2 270
 `Skew bound on the tree <eco_1_4.rst>`_         scratch  clock tree, not kept                 n/a        n/a        n/a        not run   not run  3,093 buffers, latency 457 to 493 ps
 `Release 1.4 <eco_1_4.rst>`_                    7c0c339  sign-off --release, power bounds     +52.8      0          +6.7       not run   0        clock 6.791 mW, IR 0.85%, 31 passed
+`Spares out before the tree <eco_1_4.rst>`_     scratch  clock tree, cause probe              n/a        n/a        n/a        not run   not run  same tree, 378 behind the root gate
+`Leaves' slew aim <eco_1_4.rst>`_               8f6bb69  clock tree, aims 32 to 45 ps         n/a        n/a        n/a        not run   not run  45 ps: 253 behind the gate, est. 6.62 mW
+`Release run of 700bac1 <eco_1_4.rst>`_         700bac1  sign-off --release, base             +50.1      0          +6.8       not run   0        clock 6.350 mW, std 16.882, stale rows
 ==============================================  =======  ===================================  =========  =========  =========  ========  =======  =========================================

@@ -80,17 +80,72 @@ Latency at the tree stage                       388.0 to 421.5 ps     382.7 to 4
 
 The buffers behind the root gate sit on the core clock, which toggles in nearly every cycle, so
 108 more of them cost more than the 89 fewer buffers below the gates save. The feed to the free
-clock is padded to match. The latency is the same, so the extra level is not forced by a longer
-branch, and the builder's reason for it was not found: the sink set is the same and the
-placements differ only where detailed placement made room for the clusters. Sign-off's power
-check on the base built at cb19a89 read 6.785 mW of clock network and 17.338 mW of standard
-cells, against bounds of 6.671 and 17.187 mW; both rows stand in ``signoff/pending``.
+clock is padded to match. The latency is the same and the sink set is the same, and the
+placements differ only where detailed placement made room for the clusters; the builder's reason
+for the level was not found until after the release run of 7c0c339 (section The extra level and
+the leaves' slew aim, below). Sign-off's power check on the base built at cb19a89 read 6.785 mW of
+clock network and 17.338 mW of standard cells, against bounds of 6.671 and 17.187 mW.
 
 One probe of the tree builder was made on the same placement (a scratch clock tree stage at four
 threads, which gave the base's tree exactly without the bound): a bound of 35 ps on all skew,
 release 1.2's spread, in place of none. The builder then made 3,093 buffers with a latency of
-457.3 to 492.9 ps, and 356 behind the root gate, so the bound was not kept. No setting of the tree
-was changed for release 1.4.
+457.3 to 492.9 ps, and 356 behind the root gate, so the bound was not kept.
+
+The extra level and the leaves' slew aim
+----------------------------------------
+
+The cause of the extra level was found after the release run of 7c0c339, on the placement of that
+build (identical to cb19a89's). Each probe below reran the clock tree stage alone on that
+placement, in a scratch folder at four threads, with the flow's tree arguments and one change;
+with none it gave the base's tree exactly. Its figures come from ``flow/clock_depth.tcl`` and
+``flow/clock_branches.tcl`` (``make clock-branches``) on the probe's database, and from a scratch
+copy of ``flow/clock_estimate.tcl`` with the workload activity of the base's own tree stage
+(``make clock-estimate``). The copy also gives each clock gate's enable the base's activity by
+the gate's name, because timing repair after the tree renames a few enable nets, among them the
+root gate's, which would otherwise read no activity. The probes' scripts and folders are not kept
+in the repository.
+
+- **The spare cells themselves.** With every spare cell taken out of the placement before the tree,
+  the builder made the same tree: 1,675 buffers, 378 behind the root gate, the same latency. The
+  spares do not steer it; the placement of the other cells, which they moved, does.
+- **The branches that set the pace.** The builder balances every branch to the latest. The gates
+  whose trees below take longest (``u_alf.u_pipe_gate``, the ALF row-buffer gates, the SAO slot
+  gates, line-buffer bank 4 and the parameter pass gate) therefore decide how early the core
+  clock's tree must reach them. ``make clock-branches``: in release 1.2 rebuilt from 6e7a4ec the
+  eight slowest trees below a gate took 199.1 ps and their gates were reached after two buffers, at
+  224.9 ps on average; on the placement with spares they took 184.8 ps and were reached after three
+  buffers, at 238.6 ps. The builder spent the 14 ps that these trees left on one more level, and the
+  rest of the core clock's tree, which is balanced against them, took that level too.
+- **The leaves' slew aim.** The trees below the gates end in leaf buffers whose slew aim at the
+  registers the builder takes from the libraries' pace, 37.5 ps. A slower aim gives larger leaf
+  clusters and slower trees below the gates:
+
+==========================================  ========  ==========  =================  ===========  ===========
+Tree argument, placement of release 1.4     Buffers   Behind      Slowest 8 trees    Clock        Standard
+                                                      root gate   below a gate       network      cells
+                                                                                     (estimate)   (estimate)
+==========================================  ========  ==========  =================  ===========  ===========
+Aim 32 ps                                   2,339     392         183.7 ps, 3        7.36 mW      18.15 mW
+Libraries' aim, 37.5 ps (release run)       1,675     378         184.8 ps, 3        7.06 mW      17.86 mW
+Aim 42 ps                                   1,521     234         199.5 ps, 2        6.53 mW      17.31 mW
+**Aim 45 ps (kept)**                        1,725     253         203.0 ps, 2        6.62 mW      17.39 mW
+Clusters of up to 64 sinks                  1,674     257         193.6 ps, 3        6.71 mW      17.46 mW
+Tree buffers ``BUFx12`` only                1,613     188         201.8 ps, 2 or 3   6.68 mW      17.50 mW
+==========================================  ========  ==========  =================  ===========  ===========
+
+The column of the slowest trees gives their mean time and the buffers before their gates; the
+standard cells are the estimate's registers, logic and clock network together. The estimate
+reads about 0.27 mW of clock and 0.52 mW of standard cells above sign-off on the base of the
+release run of 7c0c339 (7.06 against 6.785 mW, 17.86 against 17.338 mW). ``BUFx12`` alone
+stretched the latency to 438.1 ps. On release 1.2's placement the libraries' aim gave 270 buffers
+behind the root gate, 42 ps gave 294 and 45 ps gave 159.
+
+The flow keeps 45 ps (``tools/clock_tree.tcl``, from 8f6bb69): it is the aim that brings the
+slowest trees below the gates back to release 1.2's time (203.0 against 199.1 ps) and their gates
+to two buffers below the root gate, and it lowered the core clock's tree on both placements, where
+42 ps raised it on release 1.2's. The tree then has 1,725 buffers, 253 behind the root gate against
+release 1.2's 270, most registers nine cells from the port (28,645) as in release 1.2, and a
+latency of 388.0 to 425.8 ps at the tree stage. The sign-off figures of that build follow below.
 
 The change
 ----------
@@ -200,6 +255,71 @@ Cells of synthesis                              87,340        87,340        88,9
 
 The ECO'd block's synthesis count is that of the patched RTL, which synthesis builds anew, not the
 number of cells in the layout, which the ECO leaves as it is.
+
+Release run of 700bac1, leaves' slew aim of 45 ps
+-------------------------------------------------
+
+``make signoff`` with ``--release`` in a clean clone of 700bac1 (the flow of 8f6bb69 and the views
+it builds) with an empty build folder. The base::
+
+   PASS  frozen       7 of 7 items passed, 728 s
+   PASS  lvs          7 of 7 items passed, 1106 s
+   PASS  electrical   13 of 13 items passed, 1553 s
+   PASS  slack        36 of 36 items passed, 1574 s
+   PASS  power        4 of 4 items passed, 3754 s
+   PASS  ir           2 of 2 items passed, 4328 s
+   PASS  gatesim      24 of 24 items passed, 5004 s
+   PASS  drc          3 of 3 items passed, 6120 s
+   PASS  mutants      2 of 2 items passed, 6177 s
+   FAIL  goals        8 of 10 items passed, 0 s
+           fail pending/clock_power_bound_mw: nothing fails under the pending row crepe_ilf:goals:clock_power_bound_mw: remove the row
+           fail pending/std_cell_power_bound_mw: nothing fails under the pending row crepe_ilf:goals:std_cell_power_bound_mw: remove the row
+   FAIL  record       17 of 19 items passed, 0 s
+           fail clock_power_bound_mw: 6.3496, recorded as 6.7848 (within 0.136)
+           fail std_cell_power_bound_mw: 16.882, recorded as 17.338 (within 0.347)
+   SIGNOFF FAIL crepe_ilf (not signed off): 30 passed; failed: goals, record; not applicable: antenna, levels
+
+Both power bounds are met: 6.350 mW of clock network against at most 6.671 mW, and 16.882 mW of
+standard cells against at most 17.187 mW. What failed is bookkeeping that the commit carried: the
+two rows of ``signoff/pending``, under which nothing fails any more, and the two figures recorded
+in ``runs/signoff.csv`` from the base built at cb19a89, which moved by more than 2%. The pending
+list is empty from b092087 on. The recorded figures are renewed by ``--record`` runs, which a
+release run needs before it can pass.
+
+The ECO'd block's part of the same run had passed frozen, equiv, electrical, slack, corners,
+bench, power, coverage, exceptions, constrained, clocks and sdc when this record was written, and
+was still running ir, routing, gatesim and drc; its timing reports read +50.1 ps of setup at SS and
++6.8 ps of hold at FF. ``--record`` runs of sign-off's power check and goals on the builds of
+8f6bb69 renewed the recorded power figures: base 6.3496 mW of clock network, 16.882 mW of
+standard cells and 70.205 mW in all (as in the release run), ECO'd block 6.354, 16.919 and
+70.242 mW (commits 46bfe14 and b375a9c).
+
+==============================================  ============  ============  ============
+Figure (sign-off, release runs)                 Release 1.2   Base 1.4      Base 1.4
+                                                              7c0c339       700bac1
+==============================================  ============  ============  ============
+Setup, ``func`` at SS                           +70.6 ps      +52.1 ps      +50.1 ps
+Hold at FF, ``func`` and ``shift``              +6.7 ps       +6.7 ps       +6.8 ps
+Mean ``clk`` arrival at SS                      397.1 ps      384.8 ps      391.8 ps
+Worst clock-pin slew at TT                      57.0 ps       55.6 ps       53.8 ps
+Port skew                                       44.9 ps       26.4 ps       44.3 ps
+Clock network power, workload at TT             6.451 mW      6.785 mW      6.350 mW
+Standard-cell power                             16.967 mW     17.338 mW     16.882 mW
+Power in all                                    70.289 mW     70.66 mW      70.20 mW
+Static IR drop, worst net                       0.82%         0.85%         1.01% (7.1 mV)
+Mutants killed, all and control                 n/a           90% / 95%     90% / 95%
+==============================================  ============  ============  ============
+
+The project's figures of the same build (``make cell-figures``, ``make port-views`` and ``make
+ECO=metal final-timing`` on the build of 8f6bb69, which gave the same tree and timing): 110,083 cells,
+SLVT 5.0% (5.1% without the spares), spares 0.82% of the logic cells' area with the farthest flop
+27.9 um from a spare gate, port registers 11.7 ps at SS and 14.3 ps at FF from the mean, least hold
+room at an undriven input 9.9 ps on both builds. The ECO stage on that base mapped the change onto
+the same clusters as before (39 logic cells, 4 flops, 2 gates, 23 buffers, 114 nets touched), its
+new paths met setup by 135.1 ps or more and hold by 53.3 ps or more before routing, and it routed
+4,240 um of new wire on M2 (429 um), M3 (458), M4 (1,381), M5 (976) and M6 (994), with 244,140 cells
+neither added, removed, moved nor resized; the project's timing of the ECO'd block read +43.7 ps of
+setup at SS and +7.2 ps of hold at FF.
 
 What failed on the way
 ----------------------
