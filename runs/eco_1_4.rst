@@ -286,10 +286,12 @@ in ``runs/signoff.csv`` from the base built at cb19a89, which moved by more than
 list is empty from b092087 on. The recorded figures are renewed by ``--record`` runs, which a
 release run needs before it can pass.
 
-The ECO'd block's part of the same run had passed frozen, equiv, electrical, slack, corners,
-bench, power, coverage, exceptions, constrained, clocks and sdc when this record was written, and
-was still running ir, routing, gatesim and drc; its timing reports read +50.1 ps of setup at SS and
-+6.8 ps of hold at FF. ``--record`` runs of sign-off's power check and goals on the builds of
+The ECO'd block ended the same way: ``SIGNOFF FAIL crepe_ilf_eco (not signed off): 30 passed;
+failed: goals, record``, goals 8 of 10 and record 17 of 19 on its two pending rows and its two
+recorded power figures (6.354 mW recorded as 6.791, 16.919 mW recorded as 17.378); frozen, equiv,
+bench, gatesim, drc, ir and mutants passed. Setup +50.1 ps at SS, hold +6.8 ps at FF, mean arrival
+392.0 ps at SS, IR drop 1.01% (7.1 mV), clock-pin slew at TT 53.8 ps, port skew 44.3 ps, mutants
+90% and 95%. ``--record`` runs of sign-off's power check and goals on the builds of
 8f6bb69 renewed the recorded power figures: base 6.3496 mW of clock network, 16.882 mW of
 standard cells and 70.205 mW in all (as in the release run), ECO'd block 6.354, 16.919 and
 70.242 mW (commits 46bfe14 and b375a9c).
