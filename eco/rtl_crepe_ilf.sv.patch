@@ -1,4 +1,4 @@
-STATUS halted: count of the passes started and not yet in the output FIFO, and the halted term for the ring slave.
+STATUS halted: count of the passes started and not yet in the output FIFO, and the halted term for the ring slave. Assertions off from shift until the next core reset.
 --- a/rtl/crepe_ilf.sv
 +++ b/rtl/crepe_ilf.sv
 @@ -181,12 +181,14 @@
@@ -34,7 +34,7 @@ STATUS halted: count of the passes started and not yet in the output FIFO, and t
      .stat_stall_count   (stat_stall_count),
      .stat_ctu_count     (stat_ctu_count),
      .stat_picture_count (stat_picture_count),
-@@ -540,4 +544,44 @@
+@@ -540,4 +544,58 @@
      end
    end
  
@@ -72,10 +72,24 @@ STATUS halted: count of the passes started and not yet in the output FIFO, and t
 +  // ASSERTIONS
 +  // ==========================================================================
 +
-+  open_passes_overflow: assert property (@(posedge core_clk) disable iff (rst_n_root !== 1'b1)
++  // The checks describe functional operation. Shift loads every register, so
++  // they are off from the rise of scan_en until a core reset after it.
++  logic shifted;
++  logic checks_off;
++
++  always_ff @(posedge core_clk) begin
++    if (scan_en)
++      shifted <= 1'b1;
++    else if (!rst_n_root)
++      shifted <= 1'b0;
++  end
++
++  assign checks_off = scan_en || shifted;
++
++  open_passes_overflow: assert property (@(posedge core_clk) disable iff (rst_n_root !== 1'b1 || checks_off !== 1'b0)
 +    !(ctu_start_q && !pass_done && open_passes == 3'd7));
 +
-+  open_passes_underflow: assert property (@(posedge core_clk) disable iff (rst_n_root !== 1'b1)
++  open_passes_underflow: assert property (@(posedge core_clk) disable iff (rst_n_root !== 1'b1 || checks_off !== 1'b0)
 +    !(pass_done && !ctu_start_q && open_passes == 3'd0));
 +
  endmodule

@@ -1,8 +1,18 @@
-Testbench of release 1.4: halted, hold with and without output stalls, resets while halted,
-CTU_COUNT and PICTURE_COUNT against the port, ID version 2.
+Testbench of the released block: halted, hold with and without output stalls, resets while halted,
+CTU_COUNT and PICTURE_COUNT against the port, ID version 2, deblocking off at a paced input, tag
+errors at a CTU's first position, ring framing after partial frames and at the end of a ring reset,
+late core resets in an access, and shift mode.
 --- a/tb/crepe_ilf_tb.sv
 +++ b/tb/crepe_ilf_tb.sv
-@@ -29,7 +29,9 @@
+@@ -20,6 +20,7 @@
+   localparam int          RING_PASS_EDGES = 9;        // ring edges from sending a byte to taking it back
+   localparam int          RING_RESPONSE_EDGES = 17;   // ring edges from the last request byte to the answer, at most
+   localparam int          RING_TIMEOUT = 200;         // ring cycles
++  localparam int          RING_SPOIL_CYCLES = 4;      // a core reset this far ahead of an answer makes it an error
+ 
+   // REGISTERS
+   localparam logic [7:0]  REG_ID = 8'h00;
+@@ -29,7 +30,9 @@
    localparam logic [7:0]  REG_CTU_COUNT = 8'h10;
    localparam logic [7:0]  REG_PICTURE_COUNT = 8'h14;
    localparam logic [7:0]  REG_SCRATCH = 8'h18;
@@ -13,7 +23,7 @@ CTU_COUNT and PICTURE_COUNT against the port, ID version 2.
  
    // TIMING
    localparam real RING_PERIOD_NS = 10.0;
-@@ -43,6 +45,9 @@
+@@ -43,7 +46,14 @@
    localparam int  STALL_LIMIT = 20000;
    localparam longint RUN_LIMIT = 3000000;
    localparam int  REPORT_LIMIT = 10;
@@ -21,17 +31,44 @@ CTU_COUNT and PICTURE_COUNT against the port, ID version 2.
 +  localparam int  HALT_POLLS = 200;
 +  localparam int  HALT_WATCH = 3000;                  // cycles without flt_valid once halted
    localparam int  FAIL_LIMIT = 200;
++  localparam real SHIFT_PERIOD_NS = 10.0;             // both clocks in shift
++  localparam int  SHIFT_CYCLES = 600;
++  localparam int  SHIFT_RESET_CYCLES = 12;            // ring cycles of both resets after shift
++  localparam int  LATE_RESETS = 96;
  
    // 4K60 pacing. A 3840 x 2160 picture has 60 x 34 = 2,040 CTUs (the bottom row is 48 lines tall
-@@ -57,6 +62,7 @@
+   // but starts like any other), so at 1.06 GHz a CTU may start every 1.06e9 / (60 x 2,040) = 8,660 cycles.
+@@ -57,6 +67,12 @@
    localparam int READY_ALWAYS = 0;
    localparam int READY_RANDOM = 1;
    localparam int READY_HOLD = 2;
 +  localparam int READY_LONG = 3;
++  localparam int DAMAGE_NONE = 0;
++  localparam int DAMAGE_PLANE = 1;                    // rec_plane 3
++  localparam int DAMAGE_SHIFT = 2;                    // rec_x + 4
++  localparam int DAMAGE_SKIP = 3;                     // beat left out
++  localparam int DAMAGE_EXTRA = 4;                    // a copy with rec_plane 3 follows the beat
  
    // DUT PORTS
    logic                   clk;
-@@ -182,6 +188,7 @@
+@@ -132,6 +148,7 @@
+   int     core_release_edges;                         // clk edges since rst_n last rose
+   bit     reset_has_acted;
+   bit     core_in_long_reset;
++  bit     outputs_undefined;                          // from the rise of scan_en until the resets after it act
+ 
+   // CASE DATA
+   logic [31:0] size_mem [6];
+@@ -162,6 +179,8 @@
+   // PICTURES SENT, IN ORDER
+   int entry_picture [MAX_ENTRIES];
+   bit entry_broken [MAX_ENTRIES];
++  int entry_damage [MAX_ENTRIES];
++  int entry_damage_beat [MAX_ENTRIES];                // offset in the picture's beats
+   int entry_received [MAX_ENTRIES];
+   int entries;
+ 
+@@ -182,6 +201,7 @@
    int           region_y1;
    longint       samples_checked;
    longint       stall_cycles;
@@ -39,7 +76,7 @@ CTU_COUNT and PICTURE_COUNT against the port, ID version 2.
    int           completed_ctus;
    int           completed_pictures;
    bit           offer_pending;
-@@ -201,10 +208,13 @@
+@@ -201,10 +221,13 @@
    bit     rec_request;
    bit     side_busy;
    bit     rec_busy;
@@ -53,7 +90,7 @@ CTU_COUNT and PICTURE_COUNT against the port, ID version 2.
    longint rec_beats_sent;
    longint ctu_start_cycle [MAX_CTUS];
  
-@@ -212,6 +222,7 @@
+@@ -212,6 +235,7 @@
    int          ring_cycle;                            // rising ring_clk edges so far
    int          ring_reset_edges;
    int          tx_edge;                               // edge that samples the first byte sent
@@ -61,7 +98,7 @@ CTU_COUNT and PICTURE_COUNT against the port, ID version 2.
    logic [47:0] rx_frame [64];
    int          rx_length [64];
    int          rx_edge [64];
-@@ -291,7 +302,8 @@
+@@ -291,7 +315,8 @@
    endfunction
  
    // ALF output region of a pass, half-open in plane coordinates
@@ -71,7 +108,7 @@ CTU_COUNT and PICTURE_COUNT against the port, ID version 2.
      int columns;
      int rows;
      int cx;
-@@ -302,12 +314,25 @@
+@@ -302,12 +327,25 @@
      cx = pass % columns;
      cy = pass / columns;
      sub = plane == 0 ? 1 : 2;
@@ -101,7 +138,7 @@ CTU_COUNT and PICTURE_COUNT against the port, ID version 2.
    task automatic order_start(input int e);
      order_entry = e;
      order_lost = 1'b0;
-@@ -418,6 +443,30 @@
+@@ -418,6 +456,30 @@
      return completed_ctus + (order_entry == check_entry && check_entry < entries ? order_pass : 0);
    endfunction
  
@@ -132,15 +169,33 @@ CTU_COUNT and PICTURE_COUNT against the port, ID version 2.
    task automatic report_missing();
      int           e;
      int           picture;
-@@ -471,6 +520,7 @@
+@@ -455,7 +517,7 @@
+     if (cycle > RUN_LIMIT) fail_now("watchdog: run limit reached");
  
-     if (reset_has_acted && flt_valid === 1'b1 && flt_ready === 1'b1) begin
+     // ports after reset
+-    if (core_reset_edges >= RESET_ACT_CYCLES) begin
++    if (core_reset_edges >= RESET_ACT_CYCLES && !outputs_undefined) begin
+       reset_has_acted = 1'b1;
+       if ($isunknown({rec_ready, side_ready, flt_valid, scan_out}))
+         fail($sformatf("unknown control output: rec_ready %b side_ready %b flt_valid %b scan_out %h", rec_ready,
+@@ -469,13 +531,14 @@
+     if (core_release_edges == READY_AFTER_RESET && (rec_ready !== 1'b1 || side_ready !== 1'b1))
+       fail($sformatf("%0d cycles after core reset: rec_ready %b side_ready %b", READY_AFTER_RESET, rec_ready, side_ready));
+ 
+-    if (reset_has_acted && flt_valid === 1'b1 && flt_ready === 1'b1) begin
++    if (reset_has_acted && !outputs_undefined && flt_valid === 1'b1 && flt_ready === 1'b1) begin
        progress_cycle = cycle;
 +      last_transfer_cycle = cycle;
        take_beat();
      end
  
-@@ -493,6 +543,14 @@
+     // a waiting beat stays put, unless a core reset withdraws it
+-    if (rst_n === 1'b1) begin
++    if (rst_n === 1'b1 && !outputs_undefined) begin
+       if (offer_pending && flt_valid !== 1'b1)
+         fail("flt_valid fell before the waiting beat was taken");
+       else if (offer_pending && {flt_plane, flt_x, flt_y, flt_data} !== offer_beat)
+@@ -493,6 +556,14 @@
    always @(negedge clk) begin
      case (ready_mode)
        READY_HOLD: flt_ready = 1'b0;
@@ -155,15 +210,78 @@ CTU_COUNT and PICTURE_COUNT against the port, ID version 2.
        READY_RANDOM: begin
          if (ready_run == 0) begin
            flt_ready = $urandom_range(0, 99) >= ready_low_percent;
-@@ -576,6 +634,7 @@
+@@ -552,6 +623,29 @@
+ 
+   // SAMPLE DRIVER
+ 
++  function automatic string damage_name(input int damage);
++    case (damage)
++      DAMAGE_PLANE: return "sent with plane 3";
++      DAMAGE_SHIFT: return "sent with x + 4";
++      DAMAGE_SKIP: return "left out";
++      DAMAGE_EXTRA: return "followed by a copy with plane 3";
++      default: return "sent whole";
++    endcase
++  endfunction
++
++  task automatic rec_offer(input logic [67:0] beat);
++    rec_valid = 1'b1;
++    rec_plane = beat[65:64];
++    rec_x = beat[63:52];
++    rec_y = beat[51:40];
++    rec_data = beat[39:0];
++    @(posedge clk);
++    while (rec_ready !== 1'b1 && !stream_abort) @(posedge clk);
++    if (stream_abort) return;
++    progress_cycle = cycle;
++    rec_beats_sent++;
++  endtask
++
+   task automatic drive_rec(input int first, input int last);
+     @(negedge clk);
+     for (int e = first; e <= last && !stream_abort; e++) begin
+@@ -560,6 +654,7 @@
+       for (int b = pic_beat_first[picture]; b < pic_beat_end[picture] && !stream_abort; b++) begin
+         logic [67:0] beat;
+         bit          ctu_start;
++        int          damage;
+         rec_valid = 1'b0;
+         beat = rec_mem[b];
+         ctu_start = beat[67:64] == 0 && beat[57:52] == 0 && beat[45:40] == 0;
+@@ -568,6 +663,12 @@
+           $display("tag error injected: beat of x=%0d y=%0d sent with x=%0d", rec_mem[b][63:52], beat[51:40],
+                    beat[63:52]);
+         end
++        damage = b == pic_beat_first[picture] + entry_damage_beat[e] ? entry_damage[e] : DAMAGE_NONE;
++        if (damage == DAMAGE_PLANE) beat[65:64] = 2'd3;
++        if (damage == DAMAGE_SHIFT) beat[63:52] = beat[63:52] + 12'd4;
++        if (damage != DAMAGE_NONE)
++          $display("tag error injected: picture %0d beat %s x=%0d y=%0d %s", e, plane_name(int'(rec_mem[b][67:64])),
++                   rec_mem[b][63:52], rec_mem[b][51:40], damage_name(damage));
+ 
+         if (ctu_start) begin
+           while (side_records_sent <= rec_ctus_started && !stream_abort) @(negedge clk);
+@@ -576,22 +677,27 @@
              @(negedge clk);
          end
          while (rec_gap_percent > 0 && $urandom_range(0, 99) < rec_gap_percent) @(negedge clk);
 +        while (rec_pause && !stream_abort) @(negedge clk);
  
-         rec_valid = 1'b1;
-         rec_plane = beat[65:64];
-@@ -591,6 +650,9 @@
+-        rec_valid = 1'b1;
+-        rec_plane = beat[65:64];
+-        rec_x = beat[63:52];
+-        rec_y = beat[51:40];
+-        rec_data = beat[39:0];
+-        @(posedge clk);
+-        while (rec_ready !== 1'b1 && !stream_abort) @(posedge clk);
+-        if (stream_abort) break;
+-        progress_cycle = cycle;
+-        rec_beats_sent++;
++        if (damage != DAMAGE_SKIP) begin
++          rec_offer(beat);
++          if (stream_abort) break;
++        end
+         if (ctu_start) begin
            ctu_start_cycle[rec_ctus_started] = cycle;
            rec_ctus_started++;
          end
@@ -171,9 +289,17 @@ CTU_COUNT and PICTURE_COUNT against the port, ID version 2.
 +            (rec_mem[b + 1][67:64] == 0 && rec_mem[b + 1][57:52] == 0 && rec_mem[b + 1][45:40] == 0))
 +          rec_ctus_done++;
          @(negedge clk);
++
++        if (damage == DAMAGE_EXTRA) begin
++          beat[65:64] = 2'd3;
++          rec_offer(beat);
++          if (stream_abort) break;
++          @(negedge clk);
++        end
        end
      end
-@@ -614,6 +676,8 @@
+     rec_valid = 1'b0;
+@@ -614,6 +720,8 @@
      stream_abort = 1'b0;
      side_records_sent = 0;
      rec_ctus_started = 0;
@@ -182,7 +308,53 @@ CTU_COUNT and PICTURE_COUNT against the port, ID version 2.
      side_busy = 1'b1;
      rec_busy = 1'b1;
      side_request = 1'b1;
-@@ -871,6 +935,7 @@
+@@ -633,10 +741,29 @@
+     e = entries;
+     entry_picture[e] = picture;
+     entry_broken[e] = broken;
++    entry_damage[e] = DAMAGE_NONE;
++    entry_damage_beat[e] = 0;
+     entry_received[e] = 0;
+     entries++;
+   endtask
+ 
++  task automatic damage_entry(input int e, input int damage, input int beat);
++    entry_damage[e] = damage;
++    entry_damage_beat[e] = beat;
++  endtask
++
++  // Offset of the first beat of CTU k in the picture's beats
++  function automatic int ctu_beat_offset(input int picture, input int k);
++    int found;
++    found = -1;
++    for (int b = pic_beat_first[picture]; b < pic_beat_end[picture]; b++)
++      if (rec_mem[b][67:64] == 0 && rec_mem[b][57:52] == 0 && rec_mem[b][45:40] == 0) begin
++        found++;
++        if (found == k) return b - pic_beat_first[picture];
++      end
++    return -1;
++  endfunction
++
+   task automatic send_case(output int last);
+     int first;
+     int e;
+@@ -819,13 +946,13 @@
+   always @(posedge ring_clk) begin
+     ring_cycle <= ring_cycle + 1;
+     if (ring_reset_edges < 1000000) ring_reset_edges <= ring_reset_edges + 1;
+-    if (ring_reset_edges >= RESET_ACT_CYCLES) begin
++    if (ring_reset_edges >= RESET_ACT_CYCLES && !outputs_undefined) begin
+       if ($isunknown(ring_out_valid)) fail("unknown ring_out_valid");
+       if (ring_rst_n === 1'b0 && ring_out_valid !== 1'b0) fail("ring_out_valid set during ring reset");
+     end
+ 
+     // frames end after six bytes or at a cycle without one
+-    if (ring_rst_n !== 1'b1) begin
++    if (ring_rst_n !== 1'b1 || outputs_undefined) begin
+       rx_count = 0;
+     end else if (ring_out_valid === 1'b1) begin
+       if ($isunknown(ring_out_data)) fail("unknown ring_out_data in a valid byte");
+@@ -871,6 +998,7 @@
        ring_in_data = frames[95 - 8*i -: 8];
      end
      @(negedge ring_clk);
@@ -190,7 +362,7 @@ CTU_COUNT and PICTURE_COUNT against the port, ID version 2.
      ring_in_valid = 1'b0;
      ring_in_data = 8'h00;
    endtask
-@@ -999,6 +1064,81 @@
+@@ -999,6 +1127,81 @@
      reg_expect(REG_ID, ID_VALUE, what);
    endtask
  
@@ -272,7 +444,48 @@ CTU_COUNT and PICTURE_COUNT against the port, ID version 2.
    task automatic ring_pass(input logic [47:0] frame, input int count, input string what);
      logic [47:0] response;
      int          length;
-@@ -1150,7 +1290,9 @@
+@@ -1049,6 +1252,40 @@
+     core_reset_release();
+   endtask
+ 
++  // Sends an access and starts a core reset offset_ns after the edge that takes its last byte.
++  // lead_ns is the time from the fall of rst_n to the edge that drives the answer onto ring_out_.
++  task automatic access_with_core_reset(input bit write, input logic [7:0] address, input logic [31:0] data,
++                                        input real offset_ns, input int reset_cycles, output logic [47:0] request,
++                                        output logic [47:0] response, output int length, output int latency,
++                                        output bit got, output real delay_ns, output real lead_ns);
++    real last_edge;
++    real fall;
++    int  edge_id;
++    request = make_frame(write, NODE_ID, address, data);
++    ring_expect_nothing(0, "nothing was asked");
++    ring_align(1'b0);
++    last_edge = next_ring_posedge + 5 * RING_PERIOD_NS;
++    fork
++      begin
++        ring_send({request, 48'h0}, 6);
++        ring_receive(request, response, length, edge_id, got);
++      end
++      begin
++        #(last_edge + offset_ns - $realtime);
++        @(negedge clk);
++        fall = $realtime;
++        core_reset_assert();
++        repeat (reset_cycles) @(negedge clk);
++        core_reset_release();
++      end
++    join
++    latency = edge_id - (tx_edge + 5);
++    delay_ns = fall - last_edge;
++
++    // The receiver dates a frame by the edge that samples its first byte, one after the edge that drives it.
++    lead_ns = RING_PHASE_NS + (edge_id - 1) * RING_PERIOD_NS - fall;
++  endtask
++
+   task automatic ring_reset_pulse();
+     $display("ring reset at %0.3f ns, after %0d core-register accesses", $realtime, crossings);
+     ring_rst_n = 1'b0;
+@@ -1150,7 +1387,9 @@
      reg_write(REG_SCRATCH, 32'h5a3c_f069);
      reg_write(REG_CTRL, 32'hffff_fffd);
      reg_expect(REG_CTRL, 32'h1, "CTRL with hold set");
@@ -282,7 +495,37 @@ CTU_COUNT and PICTURE_COUNT against the port, ID version 2.
      reg_write(REG_ID, 32'h0bad_0bad);
      reg_write(REG_STATUS, 32'h7);
      reg_write(REG_CTU_COUNT, 32'h1234);
-@@ -1232,6 +1374,8 @@
+@@ -1211,6 +1450,29 @@
+     while (cycle - start < IDLE_CYCLES) @(posedge clk);
+     reg_expect(REG_CTU_COUNT, 32'h0, "CTU_COUNT after idle");
+     $display("idle: %0d cycles", cycle - start);
++
++    // partial frames behind a read
++    request = make_frame(1'b0, NODE_ID, REG_SCRATCH, 32'h0);
++    for (int count = 1; count < 6; count++) begin
++      for (int gap = 0; gap < 6; gap++) begin
++        logic [47:0] mask;
++        pass = make_frame(1'b0, OTHER_NODE ^ 6'(count), 8'(16 * gap + count), 32'h2e5a_c3e1);
++        mask = 48'hffff_ffff_ffff << 8 * (6 - count);
++        ring_align(1'b0);
++        ring_send({request, 48'h0}, 6);
++        repeat (gap) @(negedge ring_clk);
++        ring_send({pass, 48'h0}, count);
++        ring_receive(pass, response, length, edge_id, got);
++        if (got && (length != count || (response & mask) !== (pass & mask) || edge_id - tx_edge != RING_PASS_EDGES))
++          fail($sformatf("ring: %0d-byte frame %012h sent %0d cycles after a read came back as %012h (%0d bytes) after %0d cycles",
++                         count, pass & mask, gap, response, length, edge_id - tx_edge));
++        ring_receive(request, response, length, edge_id, got);
++        if (got) ring_check_response(request, response, length, 0, 0, normal);
++        if (got && normal && frame_data(response) !== scratch_model)
++          fail($sformatf("ring: read behind a %0d-byte frame answered %012h", count, response));
++        ring_expect_nothing(20, "a read and a partial frame came back");
++      end
++    end
+   endtask
+ 
+   task automatic test_pace();
+@@ -1232,6 +1494,8 @@
    task automatic test_rows();
      int          last;
      int          started;
@@ -291,7 +534,7 @@ CTU_COUNT and PICTURE_COUNT against the port, ID version 2.
      logic [31:0] count_early;
      logic [31:0] count_late;
      load_case("rows");
-@@ -1246,7 +1390,9 @@
+@@ -1246,7 +1510,9 @@
      // The CTUs begun before the write had started in the block, so their passes must leave in full.
      started = rec_ctus_started;
      reg_write(REG_CTRL, 32'h1);
@@ -302,7 +545,7 @@ CTU_COUNT and PICTURE_COUNT against the port, ID version 2.
      reg_read(REG_CTU_COUNT, count_early);
      repeat (3000) @(posedge clk);
      reg_read(REG_CTU_COUNT, count_late);
-@@ -1260,10 +1406,20 @@
+@@ -1260,10 +1526,20 @@
        fail($sformatf("CTRL hold: %0d passes have left of the %0d CTUs begun before the hold", passes_output(), started));
      if (rec_ctus_started >= ctus) fail("CTRL hold: every CTU started, so the hold was not seen");
      reg_expect(REG_CTRL, 32'h1, "CTRL while holding");
@@ -324,7 +567,20 @@ CTU_COUNT and PICTURE_COUNT against the port, ID version 2.
  
      wait_drivers();
      wait_outputs(last);
-@@ -1302,31 +1458,76 @@
+@@ -1285,6 +1561,12 @@
+     ready_mode = READY_RANDOM;
+     ready_low_percent = 30;
+     run_whole_case("edges", 2'b00);
++
++    // deblocking off, one sample beat in about ten cycles
++    rec_gap_percent = 90;
++    side_gap_percent = 0;
++    ready_mode = READY_ALWAYS;
++    run_whole_case("dbk_off", 2'b00);
+   endtask
+ 
+   task automatic test_corner();
+@@ -1302,37 +1584,96 @@
    endtask
  
    task automatic test_random();
@@ -405,7 +661,74 @@ CTU_COUNT and PICTURE_COUNT against the port, ID version 2.
      final_status(2'b00);
    endtask
  
-@@ -1366,6 +1567,7 @@
+-  // Two pictures, a copy of the first with a bad tag in its first CTU, then the first again.
++  // A stream with a tag error is ended by a least core reset, because beats that no CTU will take
++  // may be left waiting at the input, holding the sample driver.
++  task automatic tag_error_reset(input string what);
++    logic [31:0] status;
++    reg_read(REG_STATUS, status);
++    if (status[1:0] !== 2'b01) fail($sformatf("%s: STATUS reads %08h, expected the tag error alone", what, status));
++    @(negedge clk);
++    core_reset_pulse();
++    reg_expect(REG_STATUS, 32'h0, {what, ", STATUS after core reset"});
++  endtask
++
++  // Two pictures, a copy of the first with a bad tag in its first CTU, then the first again. Then
++  // pictures of the tag_start case with the first beat of a CTU damaged, against the model's output
++  // with that CTU's samples at 0.
+   task automatic test_pictures();
+     int          e;
++    int          first;
+     int          broken;
+     logic [31:0] status;
+     load_case("pictures");
+@@ -1359,6 +1700,45 @@
+     wait_drivers();
+     wait_outputs(e);
+     final_status(2'b00);
++
++    load_case("tag_start");
++    if (pictures != 5) fail_now("pictures: the tag_start case must hold five pictures");
++    ready_mode = READY_ALWAYS;
++
++    // single-CTU pictures, first beat with plane 3 or left out, each followed by a whole one
++    first = entries;
++    add_entry(0, 1'b0, e);
++    damage_entry(e, DAMAGE_PLANE, 0);
++    add_entry(1, 1'b0, e);
++    add_entry(0, 1'b0, e);
++    damage_entry(e, DAMAGE_SKIP, 0);
++    add_entry(1, 1'b0, e);
++    start_stream(first, e);
++    wait_drivers();
++    wait_outputs(e);
++    final_status(2'b01);
++    reg_expect(REG_CTRL, 32'h0, "CTRL after clearing the tag error");
++
++    // last CTU's first beat with x + 4 and nothing after the picture
++    add_entry(2, 1'b0, e);
++    damage_entry(e, DAMAGE_SHIFT, ctu_beat_offset(2, 2));
++    start_stream(e, e);
++    wait_outputs(e);
++    tag_error_reset("first beat of the last CTU with x + 4");
++
++    // A plane-3 copy of CTU (0, 0)'s last beat ends CTU (0, 1) at its first sample, and the real
++    // first beat of (0, 1) then ends (0, 2) as well and stays at the input.
++    add_entry(3, 1'b0, e);
++    damage_entry(e, DAMAGE_EXTRA, ctu_beat_offset(3, 1) - 1);
++    start_stream(e, e);
++    wait_outputs(e);
++    tag_error_reset("extra beat after CTU (0, 0)");
++
++    add_entry(4, 1'b0, e);
++    start_stream(e, e);
++    wait_drivers();
++    wait_outputs(e);
++    final_status(2'b00);
+   endtask
+ 
+   // Least core resets in a CTU with ALF off, at odd and even access counts and several ring phases,
+@@ -1366,6 +1746,7 @@
    // between two pictures that start at the same CTU position.
    task automatic test_core_reset();
      real         phase [4] = '{0.5, 3.0, 5.5, 8.0};
@@ -413,7 +736,7 @@ CTU_COUNT and PICTURE_COUNT against the port, ID version 2.
      int          target;
      int          last;
      int          first;
-@@ -1414,6 +1616,11 @@
+@@ -1414,6 +1795,11 @@
        end
        check_configuration($sformatf("after core reset %0d", event_index));
        reg_expect(REG_STATUS, 32'h0, "STATUS after core reset");
@@ -425,7 +748,7 @@ CTU_COUNT and PICTURE_COUNT against the port, ID version 2.
      end
  
      load_case("rows");
-@@ -1459,6 +1666,32 @@
+@@ -1459,10 +1845,180 @@
      wait_drivers();
      wait_outputs(e);
      final_status(2'b00);
@@ -455,10 +778,158 @@ CTU_COUNT and PICTURE_COUNT against the port, ID version 2.
 +    wait_drivers();
 +    wait_outputs(e);
 +    final_status(2'b00);
++
++    // A reset 52 ns after the last byte of a read comes 38 ns ahead of a normal answer, and the
++    // read must still end with the error code. After a reset late in a write, a later read is served.
++    begin
++      logic [47:0] request;
++      logic [47:0] response;
++      int          length;
++      int          latency;
++      bit          got;
++      bit          normal;
++      real         delay;
++      real         lead;
++      reg_write(REG_SCRATCH, 32'h2ff5_7a52);
++      access_with_core_reset(1'b0, REG_SCRATCH, 32'h0, 52.0, 15, request, response, length, latency, got, delay, lead);
++      $display("core reset %0.3f ns after a read of SCRATCH, %0.3f ns ahead of the answer", delay, lead);
++      if (got) ring_check_response(request, response, length, latency, 1, normal);
++      access_with_core_reset(1'b1, REG_SCRATCH, 32'h2ff5_7a53, 71.0, 9, request, response, length, latency, got, delay,
++                             lead);
++      $display("core reset %0.3f ns after a write of SCRATCH, %0.3f ns ahead of the answer", delay, lead);
++      if (got) ring_check_response(request, response, length, latency, 2, normal);
++      repeat (26) @(negedge ring_clk);
++      reg_expect(REG_SCRATCH, scratch_model, "SCRATCH well after a core reset late in a write");
++    end
++
++    // late core resets, read and write
++    begin
++      logic [47:0] request;
++      logic [47:0] response;
++      logic [31:0] kept;
++      int          length;
++      int          latency;
++      bit          got;
++      bit          normal;
++      int          answer;
++      int          early;
++      int          answered_error;
++      int          failed;
++      int          failures_before;
++      real         delay;
++      real         lead;
++      early = 0;
++      answered_error = 0;
++      failed = 0;
++      for (int k = 0; k < LATE_RESETS; k++) begin
++        failures_before = failures;
++        reg_write(REG_SCRATCH, 32'h2ff5_7a00 + k);
++        kept = scratch_model;
++        access_with_core_reset(k % 2 == 1, REG_SCRATCH, 32'h7a52_0000 + k, -48.0 + 2.2 * k, RESET_CYCLES + k % 8, request,
++                               response, length, latency, got, delay, lead);
++        answer = lead >= RING_SPOIL_CYCLES * RING_PERIOD_NS ? 1 : 2;
++        if (answer == 1) early++;
++        if (got) begin
++          ring_check_response(request, response, length, latency, answer, normal);
++          if ((response & RING_ERROR_FLAG) != 48'h0) answered_error++;
++          if (normal && !request[47] && frame_data(response) !== kept)
++            fail($sformatf("ring read of 18 answered %012h around a core reset, SCRATCH held %08h", response, kept));
++        end
++
++        if (k % 4 < 2) begin
++          reg_expect(REG_SCRATCH, scratch_model, "SCRATCH after a late core reset");
++        end else begin
++          reg_write(REG_SCRATCH, 32'h3d00_0000 + k);
++          reg_expect(REG_SCRATCH, scratch_model, "SCRATCH written after a late core reset");
++        end
++        if (failures > failures_before) begin
++          failed++;
++          $display("late core reset %0d: %s of SCRATCH, reset %0.3f ns after its last byte and %0.3f ns ahead of the answer",
++                   k, request[47] ? string'("write") : string'("read"), delay, lead);
++        end
++      end
++      $display("late core resets: %0d cases, %0d at least %0d ring cycles ahead of the answer, %0d answered with the error code, %0d failed",
++               LATE_RESETS, early, RING_SPOIL_CYCLES, answered_error, failed);
++    end
++
++    // shift with a picture in the block
++    begin
++      real func_high;
++      real func_low;
++      add_entry(0, 1'b0, e);
++      start_stream(e, e);
++      wait (rec_ctus_started >= 2);
++      stream_abort = 1'b1;
++      wait_drivers();
++
++      // scan_en changes 0.1 ns after a rising edge of clk, and no rising edge may follow within ten
++      // core periods. The first low phase in shift is stretched to 15 ns for this.
++      func_high = clk_high_ns;
++      func_low = clk_low_ns;
++      @(posedge clk);
++      #0.1;
++      $display("shift from %0.3f ns", $realtime);
++      scan_en = 1'b1;
++      outputs_undefined = 1'b1;
++      clk_high_ns = SHIFT_PERIOD_NS / 2.0;
++      clk_low_ns = 1.5 * SHIFT_PERIOD_NS;
++      @(negedge clk);
++      clk_low_ns = SHIFT_PERIOD_NS / 2.0;
++      fork
++        repeat (SHIFT_CYCLES) begin
++          @(negedge clk);
++          scan_in[SCAN_CHAINS-2:0] = (SCAN_CHAINS - 1)'($urandom());
++        end
++        repeat (SHIFT_CYCLES) begin
++          @(negedge ring_clk);
++          scan_in[SCAN_CHAINS-1] = 1'($urandom());
++        end
++      join
++      @(posedge clk);
++      #0.1;
++      scan_en = 1'b0;
++      scan_in = '0;
++
++      // both resets, with the checks back on once the ports have closed
++      repeat (2) @(negedge clk);
++      core_reset_assert();
++      @(negedge ring_clk);
++      ring_rst_n = 1'b0;
++      ring_reset_edges = 0;
++      fork
++        begin
++          wait (core_reset_edges >= RESET_ACT_CYCLES && ring_reset_edges >= RESET_ACT_CYCLES);
++          outputs_undefined = 1'b0;
++          clk_high_ns = func_high;
++          clk_low_ns = func_low;
++        end
++        repeat (SHIFT_RESET_CYCLES) @(negedge ring_clk);
++      join
++      ring_rst_n = 1'b1;
++      @(negedge clk);
++      core_reset_release();
++      progress_cycle = cycle;
++
++      reg_expect(REG_STATUS, 32'h0, "STATUS after shift");
++      reg_expect(REG_STALL_COUNT, 32'h0, "STALL_COUNT after shift");
++      reg_expect(REG_CTU_COUNT, 32'h0, "CTU_COUNT after shift");
++      reg_expect(REG_PICTURE_COUNT, 32'h0, "PICTURE_COUNT after shift");
++      check_configuration("after shift");
++      add_entry(0, 1'b0, e);
++      start_stream(e, e);
++      wait_drivers();
++      wait_outputs(e);
++      final_status(2'b00);
++    end
    endtask
  
    // Ring resets while the core filters, at odd and even access counts.
-@@ -1495,6 +1728,22 @@
+   task automatic test_ring_reset();
++    real         release_ns [4] = '{0.001, 3.5, 6.0, 9.99};
+     int          last;
+     logic [31:0] value;
+     logic [31:0] kept;
+@@ -1495,9 +2051,73 @@
        reg_expect(REG_STATUS, 32'h4, "STATUS after ring reset");
      end
  
@@ -481,7 +952,66 @@ CTU_COUNT and PICTURE_COUNT against the port, ID version 2.
      wait_drivers();
      wait_outputs(last);
      final_status(2'b00);
-@@ -1532,6 +1781,7 @@
++
++    // byte at the last edge of a ring reset
++    for (int k = 0; k < 12; k++) begin
++      $display("ring reset released %0.3f ns after a byte at its last edge", release_ns[k % 4]);
++      ring_align(1'b0);
++      ring_rst_n = 1'b0;
++      ring_reset_edges = 0;
++      ring_in_valid = 1'b0;
++      crossings = 0;
++      repeat (RESET_CYCLES) @(negedge ring_clk);
++      ring_in_valid = 1'b1;
++      ring_in_data = 8'h44;
++      @(posedge ring_clk);
++
++      // The release comes off the falling edge, anywhere between this edge and the next.
++      fork
++        begin
++          #(release_ns[k % 4]);
++          ring_rst_n = 1'b1;
++        end
++        begin
++          logic [47:0] frame;
++          logic [47:0] response;
++          int          length;
++          int          edge_id;
++          bit          got;
++          @(negedge ring_clk);
++          case (k / 4)
++            0: begin
++              frame = 48'h4d_cc_55_f7_67_00;
++              ring_send({frame, 48'h0}, 5);
++              ring_receive(frame, response, length, edge_id, got);
++              if (got && (length != 5 || response !== frame || edge_id - tx_edge != RING_PASS_EDGES))
++                fail($sformatf("ring: frame %010h at the first edge after a ring reset came back as %012h (%0d bytes) after %0d cycles",
++                               frame[47:8], response, length, edge_id - tx_edge));
++            end
++            1: begin
++              ring_access(1'b0, REG_SCRATCH, 32'h0, 0, 1'b1, value);
++              if (value !== scratch_model)
++                fail($sformatf("SCRATCH reads %08h at the first edge after a ring reset, expected %08h", value, scratch_model));
++            end
++            default: ring_access(1'b1, REG_SCRATCH, 32'h6400_0000 + k, 0, 1'b1, value);
++          endcase
++        end
++      join
++      ring_expect_nothing(20, "one frame was sent after the ring reset");
++    end
++    check_configuration("after a byte at the last edge of a ring reset");
+   endtask
+ 
+   // MAIN
+@@ -1511,6 +2131,7 @@
+     core_release_edges = 1000000;
+     reset_has_acted = 1'b0;
+     core_in_long_reset = 1'b0;
++    outputs_undefined = 1'b0;
+     entries = 0;
+     check_entry = 0;
+     order_entry = -1;
+@@ -1532,6 +2153,7 @@
      rec_request = 1'b0;
      side_busy = 1'b0;
      rec_busy = 1'b0;

@@ -432,6 +432,14 @@ def check_case(folder):
         beats.append((word >> 64, (word >> 52) & 0xFFF, (word >> 40) & 0xFFF,
                       word & ((1 << 40) - 1)))
     inputs = split_pictures(beats, picture_list)
+    # A case whose bench damages CTUs lists them in lost.hex, and their samples count as 0.
+    if (folder / "lost.hex").exists():
+        for word in read_hex(folder / "lost.hex"):
+            planes = inputs[word >> 12]
+            cx, cy = word & 0x3F, (word >> 6) & 0x3F
+            for p in range(3):
+                size = 64 if p == 0 else 32
+                planes[p][cy * size:(cy + 1) * size, cx * size:(cx + 1) * size] = 0
     expected = [read_hex(folder / f"expect_{name}.hex") for name in ("y", "cb", "cr")]
     offsets = [0, 0, 0]
     mismatches = 0
