@@ -6,11 +6,10 @@ block in ASAP7. It takes reconstructed samples and side information on its west 
 samples out on its east edge and is configured over the register ring on its south edge. It runs on
 ``clk`` (943 ps) and on the ring's own ``ring_clk`` (10 ns, asynchronous), holds nine
 ``fakeram7_256x256`` SRAMs as line buffers, and has one supply pair. There is no level below it, so
-its timing is the flat timing. These notes give the views of release 1.4. The hand-off is the
-ECO'd block, whose views ``make ECO=metal views`` writes from the build of the metal-only ECO into
-``build/metal/views``. The base that the ECO starts from has views of its own, which
-``make ECO=1 views`` writes into ``build/eco/views``; they are kept for reference and are not the
-hand-off.
+its timing is the flat timing. These notes give the views of the released block, which is the
+hand-off: ``make BLOCK=1 ECO=1 views`` writes them from its build into ``build/block/views``. The
+base, the frozen RTL laid out by the same flow, has views of its own, which ``make ECO=1 views``
+writes into ``build/eco/views``; they are kept for reference and are not the hand-off.
 
 ============================== ===================================================================
 View                           Contents
@@ -26,7 +25,7 @@ View                           Contents
 ============================== ===================================================================
 
 The LEF and both Liberty views of each build are also committed in ``views/``, under names of their
-own: ``crepe_ilf_eco.lef``, ``crepe_ilf_eco_slow.lib`` and ``crepe_ilf_eco_fast.lib`` for the ECO'd
+own: ``crepe_ilf_eco.lef``, ``crepe_ilf_eco_slow.lib`` and ``crepe_ilf_eco_fast.lib`` for the released
 block (the hand-off), and ``crepe_ilf_base.lef``, ``crepe_ilf_base_slow.lib`` and
 ``crepe_ilf_base_fast.lib`` for the base. Each sign-off configuration holds its own views equal to
 those that its build writes. Inside the files the cell is ``crepe_ilf`` in both. ``make lef-tracks`` checks the reserved M7 tracks in the LEF,
@@ -35,11 +34,11 @@ those that its build writes. Inside the files the cell is ``crepe_ilf`` in both.
 block, as described below.
 
 The behaviour at the pins is given in the Crepe-ILF interface and the design in the Crepe-ILF
-specification. Release 1.4 is the RTL of 224b374 with the patches in ``eco/`` applied: STATUS bit 3
-``halted`` and version 2 of ID (section Register ring below). Its base is laid out from 224b374 with
-spare cells (section Spare cells below), and the change is a metal-only ECO on that base, which
-adds, moves and resizes no cell (run record of release 1.4). Everything else below is as in
-release 1.2, except where a figure names release 1.4. Release 1.2 implements the RTL of 224b374, the same as in release 1.1, again from
+specification. The released block is the RTL of 224b374 with the patches in ``eco/`` applied:
+STATUS bit 3 ``halted`` and version 2 of ID (section Register ring below) and the mends of release
+1.4's RTL defects. It is laid out anew by the flow, with spare cells (section Spare cells below),
+within the outline and pins of release 1.1 (run record of the mends of release 1.4). Everything
+else below is as in release 1.2, except where a figure names release 1.4 or the released block. Release 1.2 implements the RTL of 224b374, the same as in release 1.1, again from
 placement on, with a new clock tree (Crepe-ILF specification, section Clock distribution, and Clock
 tree record of release 1.2) and a new layout. The ECO of release 1.1 (ECO 1.1 record) is now the
 last stage of the flow and runs on the flow's routed database, so its hold buffers beside the scan
@@ -396,12 +395,11 @@ reset, test enable on ``scan_en``), NAND, NOR, inverters, AOI and OAI gates, XOR
 ``BUFx2`` and a ``BUFx4f`` for new wires across clusters, a delay cell and a tie cell of each kind (Spare cells in the specification). They stand on a grid 35.8 um apart, moved off the
 macros, so that every flop has a spare gate within 32 um. Their instance names are ``spare_NN_KIND_I``
 (for example ``spare_12_nand2x1_0``, ``spare_12_gate``, ``spare_12_flop_3``), and their places are in
-the DEF of the routed block. The change of release 1.4 uses 39 spare logic cells, 23 spare
-buffers for its long and slow nets, one tie-high cell, 4 flops and 2 gates: the logic, flops and
-gates in clusters 01, 02, 03, 08, 14, 15, 16 and 22, around the points (93, 20), (129, 19) and (199, 92)
-um, and buffers in those and in clusters 06, 07, 09, 13, 17 and 20; the run record of release 1.4 lists them and
-``make spare-picture`` draws them. A spare's inputs hang on its cluster's ``TIELOx1`` and its
-outputs are open; a change moves inputs off the tie and leaves the tie cell in place.
+the DEF of the routed block, which uses none of them; ``make spare-picture`` draws them. The two
+clusters beside the ring slave in the south gap offer 38 logic cells and 6 buffers, which bounds a
+metal-only change of the ring there (Spare cells in the specification). A spare's inputs hang on
+its cluster's ``TIELOx1`` and its outputs are open; a change moves inputs off the tie and leaves
+the tie cell in place.
 
 Static IR drop
 --------------

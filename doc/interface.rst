@@ -339,13 +339,17 @@ Accesses to this node
 
 A request whose node id is ``RING_ID`` is taken off the ring and does not pass on. When all six bytes
 have arrived, the block performs the access and sends exactly one response frame, on six consecutive
-cycles. The response starts only after six consecutive ring cycles that brought no passing byte to
-``ring_in_``, so that it never overlaps a passing frame. Without passing traffic the response starts
-within 16 ring cycles after the last byte of the request, also for the first access after a reset.
+cycles. The response starts only after seven consecutive ring cycles that brought no passing byte to
+``ring_in_``, so that it never overlaps a passing frame and ``ring_out_valid`` is low for at least one
+cycle between a passing frame, whole or cut short, and the response. Without passing traffic the
+response starts within 16 ring cycles after the last byte of the request, also for the first access
+after a reset. With passing traffic it starts within 16 ring cycles after the later of the request's
+last byte and the last passing byte before it.
 
 The master must send one request to this node at a time and wait for its response. A request for this
 node that arrives while an access is open is discarded without a response, and so is a request cut
-short by a gap.
+short by a gap. A request whose header arrives while the response to the previous one is leaving is
+either served or discarded, and it is performed only if it is answered.
 
 The first row of the table below that applies gives the response.
 
@@ -419,7 +423,7 @@ Bit   Name             Meaning
 ``busy`` is 1 from the time the first word of a picture header is taken until the last beat of that
 picture has transferred on ``flt_``, and while any beat or side word waits in the input buffers. It is 0
 from at most 64 cycles of ``clk`` after every picture taken has been output in full and the input
-buffers are empty.
+buffers are empty. After a core reset it may read 1 for up to 64 cycles of ``clk``.
 
 ``halted`` is 1 while ``hold`` is set and the last beat of every pass that the block has started has
 transferred on ``flt_``, which leaves the output FIFO, the spare entry and the output register empty. A
@@ -484,7 +488,8 @@ A ring reset has these effects.
 
 - From the sixth rising edge of ``ring_clk`` after ``ring_rst_n`` falls until it rises,
   ``ring_out_valid`` is low and bytes on ``ring_in_`` are ignored. Frames that pass the block in that
-  time are lost, and an open access gets no response.
+  time are lost, and an open access gets no response. A byte sampled before the sixth edge passes
+  unchanged in its own slot or is lost.
 - The core goes on filtering with the configuration it had, and its registers keep their values.
 
 An access that starts in the first cycle after either reset ends is served. For the ring this is a
@@ -498,8 +503,14 @@ agree again. A reset of either domain therefore never creates, repeats or loses 
 acknowledged, whatever the phase of the two clocks. An access answered without error was performed
 once. An access answered with an error, or not answered, was performed at most once, and never after
 the reset ended. A core reset that starts while an access to a core register is open (from its header
-byte to its response) ends that access with the error code. Because a core reset resets every core register, an access that a core reset
-overtakes leaves no effect behind it.
+byte to its response) ends that access with the error code. A core reset that starts at least 4 ring
+cycles before the first byte of the response ends the access with the error code. One that starts
+later may leave the response normal, and the access was then performed before the reset. Because a
+core reset resets every core register, an access that a core reset overtakes leaves no effect behind
+it.
+
+The block returns from ``shift`` to ``func`` only through a reset of both domains that ends after
+``scan_en`` has fallen. Its outputs are not defined until then.
 
 Where requests meet
 -------------------
@@ -551,14 +562,23 @@ says that their order is free.
    * - Core reset while an access to a core register is open
      - An access is open from its header byte to its response. A core reset that starts while it is
        open ends it with the error code, even if the core had performed it before the reset, whose
-       effect the reset then clears. It is never performed after the reset.
+       effect the reset then clears. It is never performed after the reset. A core reset that starts
+       at least 4 ring cycles before the first byte of the response ends the access with the error
+       code. One that starts later may leave the response normal, and the access was then performed
+       before the reset.
    * - Ring reset while an access is in the core
      - No response. The access was performed at most once, before the reset ended, and the master
        sends it again.
    * - Second request for this node before the response to the first
-     - The second request is discarded without a response.
+     - The second request is discarded without a response. A request whose header arrives while the
+       response to the previous one is leaving is either served or discarded, and it is performed only
+       if it is answered.
    * - Response and passing bytes on ``ring_out_``
-     - Passing bytes go first. The response waits for six ring cycles free of passing bytes.
+     - Passing bytes go first. The response waits for seven ring cycles free of passing bytes, so a
+       cycle with ``ring_out_valid`` low separates it from the passing frame before it.
+   * - Ring access to a core register while ``clk`` is stopped
+     - The response waits until ``clk`` runs again, and the bound of 16 ring cycles counts from then.
+       A read of ID is answered at once.
    * - Picture header while the previous picture is still being filtered
      - The coefficients fill the bank that the previous picture does not use. The banks swap when the
        previous picture's last pass has left ALF. The first word of a further header is held until

@@ -34,11 +34,14 @@ Command                                          Result
 ``python3 model/test_model.py``                  model self-tests, exit status 1 on a failure
 ``python3 tests/gen_cases.py``                   writes every case folder in a few seconds
 ``python3 tests/gen_cases.py edges corner``      writes the named cases only
+``python3 tests/gen_release_cases.py``           writes the cases of the patched testbench
+                                                 (dbk_off, tag_start)
 ``python3 model/ilf_model.py tests/cases/*``     reads each folder's side and sample files,
                                                  recomputes the picture and compares it with the
                                                  expected files; prints PASS or the number of
                                                  differing samples and exits with status 1 on any
-                                                 difference or when no folder is given
+                                                 difference or when no folder is given; the CTUs
+                                                 that ``lost.hex`` lists are taken as 0
 ================================================ ==================================================
 
 The generator uses fixed seeds, so a rerun writes identical files. ``ILF_MODEL_DIR`` points the
@@ -87,6 +90,8 @@ File               Digits  Contents
 ``expect_cr.hex``
 ``ctu.hex``        4       one line per CTU in input order: ``{cy[5:0], cx[5:0], alf_any,
                            sao_any, 2'b0}``
+``lost.hex``       4       only in cases whose bench damages beats: the CTUs whose every sample
+                           the expected files take as 0, ``{picture[3:0], cy[5:0], cx[5:0]}``
 ================== ======= ===================================================================
 
 The side information follows the interface document. The enable bits of the three planes stand in
@@ -130,6 +135,11 @@ stale       2               38    played after ``rows`` in the same run: a 1024 
 random      192 x 128       6     extremes: QP 0, 79 and 127, alpha offset 15 and beta offset -16, SAO
                                   offsets of -128 and 127 and the standard's largest, overlapping band
                                   pairs, coefficients of -64, 63, -2048 and 2047, samples at 0 and 1023
+dbk_off     16 x 72,        5     deblocking off in the picture header; the patched bench sends the
+            24 x 144              samples at about one beat in ten cycles
+tag_start   5               11    two 16 x 16 and three 64 x 136 pictures for the patched bench, which
+                                  damages beats at the first position of CTUs; the expected files take
+                                  every sample of the CTUs that ``lost.hex`` names as 0
 =========== =============== ===== ======================================================================
 
 At about 3,100 cycles a CTU with two lanes the 117 CTUs take about 363,000 cycles.

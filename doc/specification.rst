@@ -13,10 +13,10 @@ The ports, the side-information formats and the registers are specified in the i
 document covers the processing order, the line buffers, the pipeline, clocking, reset, scan and the
 floorplan.
 
-The block described here is release 1.4. Its RTL is ``rtl/`` with the patches in ``eco/`` applied,
-which add the ``halted`` bit of STATUS and version 2 of ID (section Status and halt). The base
-layout is built from ``rtl/`` and carries spare cells (section Spare cells), and the change is a
-metal-only ECO on it.
+The block described here is the released block. Its RTL is ``rtl/`` with the patches in ``eco/``
+applied, which add the ``halted`` bit of STATUS and version 2 of ID (section Status and halt) and
+mend the defects of release 1.4's RTL. It is laid out by the same flow as the base, which is
+built from ``rtl/``, and both carry spare cells (section Spare cells).
 
 Names
 -----
@@ -174,7 +174,8 @@ Pipeline and throughput
 Deblocking, SAO and ALF each handle ``LANES`` samples a cycle and are joined by valid/ready buffers.
 A pass takes 6,144 / ``LANES`` cycles in each stage plus the row and pass changes, which are overlapped
 with the previous pass. At two lanes that is 3,072 cycles against the budget of 3,300 cycles a CTU,
-which covers 4K120. The inputs and the output at four samples a beat never limit.
+which covers 4K120. The budget scales inversely with ``LANES``: 3,300 cycles a CTU at two lanes and
+1,650 at four. The inputs and the output at four samples a beat never limit.
 
 ALF
 ---
@@ -457,13 +458,10 @@ buffers and the descriptor queue are not counted, so beats and side words that w
 ``hold`` is set do not keep ``halted`` at 0.
 
 The count and its registered start take four flops. The start loads in every cycle and the count
-only with a start, an end or the reset, so they take the flops of two spare clusters, one gate held
-open and one on the count's enable. The change joins the unpacker at the west end of the band, the
-packer at the east end and the ring slave in the south gap, so some new wires cross 100 um or more
-whatever clusters they use. The start is therefore registered before it travels, and the ECO stage
-puts each part of the change on the clusters nearest to the base signals that arrive latest (the
-run record of release 1.4 gives the clusters and each new path's slack). Sign-off's slack and
-electrical checks judge the new paths on the extracted ECO'd block.
+only with a start, an end or the reset, behind a gate of its own. The change joins the unpacker at
+the west end of the band, the packer at the east end and the ring slave in the south gap, so the
+start is registered before it travels. Sign-off's slack and electrical checks judge these paths on
+the extracted block.
 
 Clocks, resets and modes
 ------------------------
@@ -491,7 +489,9 @@ In ``shift``, ``scan_en`` is 1 and both clocks run at 10 ns. Full scan uses mux-
 domain has 31 chains of at most 1,200 flops, balanced and stitched by placement after global
 placement, and the ring domain has one chain of its own. The first synthesis gave 33,200 flops, so
 31 chains hold about 1,070 flops each. No chain ends on a synchronizer's first
-stage. Every clock gate takes ``scan_en`` on its test enable.
+stage. Every clock gate takes ``scan_en`` on its test enable. The block returns from ``shift`` to
+``func`` only through a reset of both domains that ends after ``scan_en`` has fallen. Its outputs are
+not defined until then.
 
 The tester changes ``scan_en`` at most 283 ps after a rising edge of ``clk`` and gives no further
 rising edge of ``clk`` for ten core periods (9.43 ns) after the change. A shift clock of 10 ns meets
@@ -703,6 +703,13 @@ order of the grid's rows from the south, is dropped. On this floorplan that give
 south gap. The rule that the layout must meet is that every flop of the block has a spare clock
 gate within 32 um, measured straight (not along the grid) between the cells' origins, so that a
 changed cone stays close to the unit whose registers it joins.
+
+The plan has a limit in the south gap, where the ring slave stands between two clusters. Those
+offer 38 logic cells and 6 buffers, and a metal-only change of the ring's control logic there is
+bounded by them. The mends of release 1.4's ring defects, mapped onto spares together with that
+release's change, took 49 logic cells on the four clusters around the ring and every buffer of
+the six nearest, and the metal-only attempt missed setup and the slew limit (run record of the
+mends of release 1.4).
 
 Every input of a spare's logic cells and the flops' D pins hang on the cluster's ``TIELOx1``, and
 every logic output is left open. The flops are scan flops like every other, with SE on ``scan_en``,

@@ -26,7 +26,8 @@ Signal          Drive
 ``rst_n``       low for 16 ``clk`` cycles at start, then for 8 cycles (the least pulse) or longer in
                 the reset tests
 ``ring_rst_n``  low for 8 ``ring_clk`` cycles at start and in the reset tests
-``scan_en``     0, with ``scan_in`` at 0
+``scan_en``     0, with ``scan_in`` at 0, but for the shift part of ``core_reset`` in the patched
+                bench
 =============== ==================================================================================
 
 The bench drives every input at the falling edge of its clock and samples every output at the rising
@@ -111,6 +112,10 @@ Run              Case         Stimulus and checks
                               frames passing, back-to-back frames, a second request while one is open
                               and a request cut short. Hold with nothing begun must read STATUS 0x8
                               at the first read, and 0 once hold is cleared. Power activity for idle.
+                              The patched bench then sends 30 reads of SCRATCH, each followed after
+                              a gap of 0 to 5 cycles by a frame of 1 to 5 bytes for another node. The
+                              partial frame must come back alone and unchanged 9 edges after it was
+                              sent, and the answer as a frame of its own with the right data.
 ``pace``         pace         A CTU may start only 8,660 cycles after the previous one, which is 4K60
                               at 1.06 GHz. Power activity for the 4K60 stream.
 ``rows``         rows, stale  STATUS and SCRATCH under traffic. CTRL hold set in mid-picture with
@@ -124,7 +129,11 @@ Run              Case         Stimulus and checks
                               15 in the second chroma bank, and its 128 x 136 8-bit picture has three
                               CTU rows. A stored row read before the current picture or CTU row wrote
                               it gives wrong samples.
-``edges``        edges        Random gaps on both inputs, ``flt_ready`` low 30% of the time.
+``edges``        edges,       Random gaps on both inputs, ``flt_ready`` low 30% of the time. The
+                 dbk_off      patched bench then plays dbk_off, a 16 x 72 and a 24 x 144 picture with
+                              ``dbk_en`` at 0, with a sample beat offered at about one cycle in ten,
+                              side words at full rate and ``flt_ready`` high. Both must leave in full
+                              and match the model.
 ``corner``       corner       Random gaps on the side stream, ``flt_ready`` low 20% of the time.
 ``bit8``         bit8         Random gaps on the samples, and a stray side word of type 0 between two
                               CTU records, which must set the side error and change no output. The
@@ -140,10 +149,21 @@ Run              Case         Stimulus and checks
                               the picture left, ``flt_ready`` is held low and hold set: STATUS must
                               read 0x4 (not halted, the beats wait at the port), and both counts one
                               more than what left. Once the picture has left, STATUS must read 0x8.
-``pictures``     pictures     The case's two pictures back to back, a copy of the first with one bad
-                              ``rec_x`` in its first CTU, then the first again. The tag error must be
+``pictures``     pictures,    The case's two pictures back to back, a copy of the first with one bad
+                 tag_start    ``rec_x`` in its first CTU, then the first again. The tag error must be
                               set and clear through CTRL. Every picture must be output in full, and the
                               damaged one is compared only beyond 32 luma samples from CTU (0, 0).
+                              The patched bench then plays tag_start with ``flt_ready`` high, whose
+                              expected files take every sample of the damaged CTUs as 0. Two pairs of
+                              16 x 16 pictures, the first of each with its first beat sent at plane 3
+                              or left out. A 64 x 136 picture whose last CTU's first beat has
+                              ``rec_x`` + 4, with no beat after it, so that CTU must be completed at
+                              once. A 64 x 136 picture with a plane-3 copy of the last beat of CTU
+                              (0, 0) sent after it, so CTU (0, 1) and, because the real first beat
+                              of (0, 1) is checked against it, CTU (0, 2) come out as filtered zeros.
+                              Every sample is compared. After each 64 x 136 picture the tag error
+                              must be set, and a least core reset ends the stream, because beats that
+                              no CTU takes may wait at the input. A whole picture must then pass.
 ``core_reset``   pace, rows,  Four least core resets inside a CTU with ALF off, after odd and even
                  bit8         numbers of register accesses and at ring phases 0.5, 3.0, 5.5 and 8.0 ns
                               after a rising ring edge, then a long reset in which core registers
@@ -160,13 +180,29 @@ Run              Case         Stimulus and checks
                               input then goes on, STATUS is read until halted, a least reset comes
                               while halted, a STATUS read in the first ring cycle after it must show
                               neither ``halted`` nor an error, and the picture runs again whole.
+                              The patched bench then resets the core late in accesses to SCRATCH:
+                              the two cases of the defect record and 96 reads and writes with
+                              ``rst_n`` falling from 48 ns before to 161 ns after the access's last
+                              byte. A reset that starts at least 40 ns before the edge that drives
+                              the answer's header must give the error code (data 0 for a read), and
+                              the access after the reset must be served. Last, ``scan_en`` rises in
+                              mid-picture with both clocks at 10 ns, 600 cycles of random
+                              ``scan_in`` follow, and after ``scan_en`` falls both resets are
+                              asserted for 12 ring cycles. No assertion may fire, the ports are not
+                              judged until the resets have acted, and a new stream must then match
+                              the model.
 ``ring_reset``   rows         Four ring resets while the core filters, after odd and even numbers of
                               accesses, one inside another node's frame and one while a write waits
                               for its answer. Each is followed by an access in the first ring cycle
                               after the reset. Then hold is set, STATUS is read until halted, and a
                               ring reset comes while halted. The STATUS read in the first ring cycle
                               after it must give 0xC, with no beat output in between, and hold is
-                              cleared. The pictures stay bit-exact.
+                              cleared. The pictures stay bit-exact. The patched bench then gives 12
+                              ring resets of 9 cycles with a byte (44) sampled at the last edge at
+                              which ``ring_rst_n`` is low and the release 1 ps to 9.99 ns after that
+                              edge. The frame at the first high edge must pass alone (4D CC 55 F7 67)
+                              or be served (a read or write of SCRATCH), and the byte 44 must not
+                              come back.
 ================ ============ =========================================================================
 
 The runs cover the design-review findings as follows: R1 ``edges``, R2 ``corner`` and ``random``, R3
@@ -311,8 +347,10 @@ the project's root, where it finds ``tests/cases/``.
      --Mdir build/bench -o tb -j 4 --output-split 20000 --output-split-cfuncs 2000
    build/bench/tb +test=workload +period_ns=0.943
 
-For release 1.4 we run ``make patched`` first and take the RTL files that
-``build/patched/design.json`` lists and the three bench files from ``build/patched/tb/``.
+For the released block we run ``make patched`` first and take the RTL files that
+``build/patched/design.json`` lists and the three bench files from ``build/patched/tb/``. The cases
+of the patched bench (dbk_off, tag_start) come from ``tests/gen_release_cases.py``, beside the locked
+generator and its cases.
 
 The four-state runs use the simulator that ``tools/README.rst`` names, with the same files, the top
 ``crepe_ilf_tb`` and the same plusargs.
@@ -337,7 +375,12 @@ Limits
   writes no expected output for it.
 - A side word with a bad type at the start of a record is not sent, because the output after it is
   not defined until the next core reset. Only a stray word between records is.
-- Scan is not exercised here. ``scan_en`` and ``scan_in`` stay at 0.
+- Scan chains are not checked here: the shift part of ``core_reset`` shows only that the block
+  recovers through both resets. On the RTL the chains do not exist and ``scan_en`` opens the clock
+  gates, and 600 cycles fill no chain of the netlist.
+- The rule that a write answered normally was performed cannot be seen at the ports in the late
+  reset sweep, because the core reset clears SCRATCH either way. The bench checks the echoed data
+  and SCRATCH after the reset.
 - Values and order are checked, but cycle timing is not, apart from the pacing and throughput
   figures and the bounds on ``halted`` and the counts. A change that only moves a handshake by a cycle
   or two, such as a later change of the pass set, passes. The ``halted`` check is as tight as a ring
