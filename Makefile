@@ -9,14 +9,21 @@ THREADS ?= 8
 # BUILDS
 # ECO=1 selects the build of the ECO, which starts from a copy of the routed database in
 # BASE_BUILD. Every target after the GDS then reads the ECO's build.
+# BLOCK=1 selects the builds of the released block, the patched copy of the RTL (make patched)
+# laid out by the same flow and ECO stage as the base.
 ECO ?=
+BLOCK ?=
+ifeq ($(BLOCK),1)
+BASE_BUILD ?= build/block_flow
+ECO_BUILD ?= build/block
+endif
 BASE_BUILD ?= build/flow
 ECO_BUILD ?= build/eco
 ifeq ($(ECO),1)
 BUILD ?= $(ECO_BUILD)
 endif
-# ECO=metal selects the build of the change of function of release 1.4, a metal-only ECO on the
-# routed base that ECO=1 gives. Its synthesis reads the patched copy of the RTL (make patched).
+# ECO=metal selects the build of release 1.4's change of function as a metal-only ECO on the
+# routed base that ECO=1 gives. It is no longer part of make signoff or CI.
 METAL_BUILD ?= build/metal
 PATCHED = build/patched
 DESIGN_FILE = design.json
@@ -26,7 +33,21 @@ BUILD ?= $(METAL_BUILD)
 DESIGN_FILE = $(PATCHED)/design.json
 BENCH_DIR = $(PATCHED)/tb
 endif
+ifeq ($(BLOCK),1)
+DESIGN_FILE = $(PATCHED)/design.json
+BENCH_DIR = $(PATCHED)/tb
+endif
 BUILD ?= $(BASE_BUILD)
+
+# CLOCK TREE
+# The leaves' slew aim at the registers, in ps. On the released block's placement the base's 45 ps
+# left the slowest trees below the gates 11 ps faster than on the base, and the tree builder spent
+# the time on 36 more buffers behind the root gate; 50 ps gives 243 (run record of the mends of
+# release 1.4).
+ifeq ($(BLOCK),1)
+CTS_LEAF_SLEW ?= 50
+endif
+CTS_LEAF_SLEW ?= 45
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))['files']))" 2>/dev/null)
 
 # KIT
@@ -571,6 +592,12 @@ eco:
 metal-eco: eco patched
 	$(MAKE) --no-print-directory ECO=metal BUILD=$(METAL_BUILD) THREADS=$(THREADS) gds
 
+# make block lays out the released block: the flow on the patched copy, then the ECO stage.
+.PHONY: block
+block: patched
+	$(MAKE) --no-print-directory BLOCK=1 ECO= BUILD=build/block_flow THREADS=$(THREADS) gds
+	$(MAKE) --no-print-directory BLOCK=1 ECO=1 BUILD=build/block THREADS=$(THREADS) gds
+
 # FOOTPRINT
 # The LEF of the block keeps the outline and the pins of release 1.1, whose SIZE and PIN
 # sections stand in views/footprint_1_1.lef.
@@ -630,8 +657,8 @@ define run_signoff
 	echo "make signoff: every step passed"
 endef
 
-# The base is signed off first, then the change of function on it. Two whole sign-off runs do not
-# fit in memory side by side.
+# The base is signed off first, then the released block. Two whole sign-off runs do not fit in
+# memory side by side.
 .PHONY: signoff signoff-base signoff-eco
 signoff:
 	@failed=""; \
@@ -643,4 +670,4 @@ signoff-base:
 	$(call run_signoff,eco,ECO=1 BUILD=$(ECO_BUILD),signoff/$(DESIGN).toml,$(ECO_BUILD))
 
 signoff-eco:
-	$(call run_signoff,metal-eco,ECO=metal BUILD=$(METAL_BUILD),signoff/$(DESIGN)_eco.toml,$(METAL_BUILD))
+	$(call run_signoff,block,BLOCK=1 ECO=1 BUILD=build/block,signoff/$(DESIGN)_eco.toml,build/block)

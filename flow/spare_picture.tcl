@@ -23,7 +23,8 @@ set spares [select -type Inst -name "spare_*" -highlight 4]
 if {$spares == 0} { utl::error FLW 954 "The layout has no spare cells." }
 
 # SPARES IN USE
-# A spare in use has an input on a net of the change (eco_*) or a register's name.
+# A spare in use has an input on a net of the change (eco_*), or is a spare flop that a metal-only
+# change renamed to a register's name, which leaves its cluster with fewer than four flops.
 set used {}
 foreach net [$block getNets] {
   if {![string match eco_* [$net getName]]} continue
@@ -32,9 +33,17 @@ foreach net [$block getNets] {
 foreach name [dict keys $used] {
   if {![string match spare_* $name]} { dict unset used $name }
 }
-foreach name {ctu_start_q* open_passes*} {
-  foreach inst [$block getInsts] {
-    if {[string match $name [$inst getName]]} { dict set used [$inst getName] 1 }
+set gates 0
+set flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_*_gate [$inst getName]]} { incr gates }
+  if {[string match spare_*_flop_* [$inst getName]]} { incr flops }
+}
+if {$flops < 4 * $gates} {
+  foreach name {ctu_start_q* open_passes*} {
+    foreach inst [$block getInsts] {
+      if {[string match $name [$inst getName]]} { dict set used [$inst getName] 1 }
+    }
   }
 }
 set width 500
