@@ -167,6 +167,20 @@ proc stitch_scan_chains {max_length strip_height chain_file} {
       set end [expr {($chain + 1) * $total / $count}]
       while {$end < $total && [regexp {stage1(\$|\[)} [[lindex $paired [expr {$end - 1}]] getName]]} { incr end }
       set members [lrange $paired $start [expr {$end - 1}]]
+      # No chain begins or ends on a spare flop. Its gate hangs on a leaf of the tree, so its clock
+      # comes later than the port registers' mean, against which the ports are budgeted. The
+      # nearest flop that is neither a spare nor a synchronizer stage takes the end instead.
+      set movable [lmap inst $members { expr {![regexp {^spare_|stage[12](\$|\[)} [$inst getName]]} }]
+      if {[string match spare_* [[lindex $members 0] getName]]} {
+        set index [lsearch -exact $movable 1]
+        set members [linsert [lreplace $members $index $index] 0 [lindex $members $index]]
+        set movable [linsert [lreplace $movable $index $index] 0 1]
+      }
+      if {[string match spare_* [[lindex $members end] getName]]} {
+        set index [expr {[llength $movable] - 1 - [lsearch -exact [lreverse $movable] 1]}]
+        lappend members [lindex $members $index]
+        set members [lreplace $members $index $index]
+      }
       # A long chain is stitched all the same, so that placement goes on; the floorplan check
       # fails on it.
       if {[llength $members] > $max_length} {
