@@ -8,11 +8,27 @@ release still builds from its own commit with ``make signoff``.
 ==========  ==========  ========================================================================
 Release     Commit      State
 ==========  ==========  ========================================================================
-1.4         7c0c339     not signed off: two power bounds open; met on the base from 8f6bb69 (below)
+1.4         7c0c339     not signed off: two power bounds open, met on the base from 8f6bb69; six
+                        RTL defects, mended on main from fbd7436 (below)
 1.2         6e7a4ec     not signed off: three goals of the release missed, and withdrawn
 1.1         a5b6c90     signed off, the release in force
 1.0         f3c57f7     signed off, the base of 1.1
 ==========  ==========  ========================================================================
+
+After release 1.4: the mends of its RTL defects
+-----------------------------------------------
+
+Release 1.4's RTL breaks the interface document in six cases: a picture with deblocking off at a
+paced input stops the block, a tag error at a CTU's first position by a beat that starts no CTU
+leaves the CTU waiting, the response can follow a partial passing frame without a gap, a ring byte
+sampled at the last edge of a ring reset heads the next frame, a core reset late in an access
+answers it normally and gives the next access the error code, and the assertions fire in
+``shift``. From fbd7436 on the patches in ``eco/`` mend each cause, and the patched testbench has a
+test for each (run record of the mends of release 1.4). The block with the mends does not fit the
+spares beside the ring as a metal-only ECO, so from 9134d70 on the released block
+is the patched copy laid out anew by the flow (``make block``), and ``make signoff`` signs off the
+base and that block. ``make metal-eco``, the ECO of release 1.4, stays in the tree and runs at
+50fca59. No release is declared for it yet.
 
 Release 1.4
 -----------

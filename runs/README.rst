@@ -66,4 +66,8 @@ Run                                             Commit   Stage                  
 `Spares out before the tree <eco_1_4.rst>`_     scratch  clock tree, cause probe              n/a        n/a        n/a        not run   not run  same tree, 378 behind the root gate
 `Leaves' slew aim <eco_1_4.rst>`_               8f6bb69  clock tree, aims 32 to 45 ps         n/a        n/a        n/a        not run   not run  45 ps: 253 behind the gate, est. 6.62 mW
 `Release run of 700bac1 <eco_1_4.rst>`_         700bac1  sign-off --release, base             +50.1      0          +6.8       not run   0        clock 6.350 mW, std 16.882, stale rows
+`Metal ECO of the mends <mends_1_4.rst>`_       scratch  metal ECO, 95-net cone               -372.9     n/a        n/a        not run   not run  189 spares, 448 pins over slew or cap
+`Metal ECO, ring kept <mends_1_4.rst>`_         scratch  metal ECO, 43-net cone               -44.8      n/a        n/a        not run   not run  81 spares, 8 nets over slew
+`Block laid out anew <mends_1_4.rst>`_          scratch  sign-off --only, aims 45 and 50 ps   +61.1      0          +8.0       0         not run  std 17.293 and 17.232 mW
+`Released block, --record <mends_1_4.rst>`_     9134d70  sign-off --record, port skew         +61.1      0          +8.0       0         0        29 passed, clocks failed, std 17.232
 ==============================================  =======  ===================================  =========  =========  =========  ========  =======  =========================================
