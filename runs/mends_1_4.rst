@@ -159,7 +159,17 @@ views and the power ratios. The run wrote the released block's figures into ``ru
 Chain 30 began on a spare flop, which the stitcher had placed first by location, and a spare
 flop's gate hangs on a leaf of the tree. From 4598091 on no chain begins or ends on a spare flop;
 the base's build is unchanged, and the released block's changed only in its chain order and the
-wires that follow.
+wires that follow. Sign-off's clocks, slack, electrical, frozen and rebuilt checks on that build::
+
+    FAIL  clocks       15 of 16 items passed
+            fail port_skew/func/SS/clk: 0.052988 ns (at most 0.04715),
+            u_lbc.g_bank[2].write_data_q[163]$_DFF_P_/CLK at 0.4374, mean 0.3844; 4 of 265 port
+            registers over
+    figures: setup_slack_ns=0.061319 hold_slack_ns=0.007546
+
+So the spare flop was one case of a wider cause: sign-off counts the chains' end registers as port
+registers, and in the released block's tree some of them sit on leaves about 53 ps after the mean,
+which the base's did not. That stays open.
 
 What was not run
 ----------------
