@@ -48,6 +48,32 @@ ifeq ($(BLOCK),1)
 CTS_LEAF_SLEW ?= 50
 endif
 CTS_LEAF_SLEW ?= 45
+
+# SCAN CHAIN ENDS
+# Sign-off counts each chain's head and tail as port registers. In the released block's tree the
+# stitcher's ends fell up to 53 ps after the mean clock arrival, over the 47 ps that sign-off
+# allows, so once the tree stands each core chain of the block takes as its ends the flops
+# nearest them whose clock arrives within 15 ps of the mean at the tree stage (run record of the
+# mends of release 1.4). The base keeps the stitcher's order, and its build is unchanged.
+ifeq ($(BLOCK),1)
+SCAN_END_SKEW ?= 15
+endif
+ifneq ($(SCAN_END_SKEW),)
+export SCAN_END_SKEW
+endif
+
+# CLOCK WIRE SPACING
+# The released block's tree drew 0.13 mW more than the base's with fewer buffers, because its
+# wires carry more charge. Every net of its core clock takes the trunk's double spacing, which cut
+# the clock network from 6.454 to 6.400 mW and the standard cells from 17.264 to 17.149 mW, within
+# the bound of release 1.4 (run record of the mends of release 1.4). The base keeps the rule on
+# its trunk alone, and its build is unchanged.
+ifeq ($(BLOCK),1)
+CLOCK_RULE_ALL ?= 1
+endif
+ifneq ($(CLOCK_RULE_ALL),)
+export CLOCK_RULE_ALL
+endif
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))['files']))" 2>/dev/null)
 
 # KIT
@@ -77,7 +103,7 @@ REPORTS = $(BUILD)/reports/asap7/$(DESIGN)/base
 FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/m7_reservation.tcl \
   flow/post_floorplan.tcl flow/scan.tcl flow/pdn.tcl tools/placement.tcl
 PLACE_SCRIPTS = flow/spares.mk flow/spares.tcl flow/post_global_place.tcl flow/post_detail_place.tcl flow/density.tcl
-CTS_SCRIPTS = flow/spares.tcl flow/route.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_report.tcl constraints/func.sdc \
+CTS_SCRIPTS = flow/spares.tcl flow/scan.tcl flow/route.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_report.tcl constraints/func.sdc \
   tools/clock_tree.tcl
 
 include tools/tools.mk
@@ -120,7 +146,7 @@ $(eval $(call stamp,$(STAMPS)/1_synth,flow/config.mk constraints/func.sdc tools/
 $(eval $(call stamp,$(STAMPS)/floorplan,$(FLOORPLAN_SCRIPTS),$(FLOW_SETTINGS)))
 $(eval $(call stamp,$(STAMPS)/place,$(PLACE_SCRIPTS),$(FLOW_SETTINGS)))
 $(eval $(call stamp,$(STAMPS)/placed_def,flow/export.tcl,$(FLOW_SETTINGS)))
-$(eval $(call stamp,$(STAMPS)/cts,$(CTS_SCRIPTS),$(FLOW_SETTINGS)))
+$(eval $(call stamp,$(STAMPS)/cts,$(CTS_SCRIPTS),$(FLOW_SETTINGS) $(if $(SCAN_END_SKEW),SCAN_END_SKEW=$(SCAN_END_SKEW)) $(if $(CLOCK_RULE_ALL),CLOCK_RULE_ALL=$(CLOCK_RULE_ALL))))
 $(eval $(call stamp,$(STAMPS)/grt,flow/post_global_route.tcl,$(FLOW_SETTINGS)))
 $(eval $(call stamp,$(STAMPS)/route,,$(FLOW_SETTINGS)))
 $(eval $(call stamp,$(STAMPS)/finish,flow/pre_final_report.tcl,$(FLOW_SETTINGS)))
@@ -186,6 +212,11 @@ ECO_START = $(BUILD)/start
 PORT_VIEW_ARGS = --least-hold-room 5
 ECO_SETTINGS = ECO_HOLD_ROOM=10 ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_CELLS_MAX=3 ECO_SETUP_BELOW=60 \
   ECO_HOLD_FLOOR=10
+# The released block's ECO stage also gives each path from a register the hold room that the
+# inputs get (flow/eco.tcl). The base's stage leaves them, and its build is unchanged.
+ifeq ($(BLOCK),1)
+ECO_SETTINGS += ECO_REGISTER_HOLD=1
+endif
 $(eval $(call stamp,$(STAMPS)/eco,flow/eco.tcl constraints/func.sdc flow/pre_final_report.tcl \
   $(sort $(wildcard $(BASE_BUILD)/stamps/*)),$(FLOW_SETTINGS) $(ECO_SETTINGS)))
 

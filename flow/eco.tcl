@@ -224,6 +224,47 @@ foreach name $inputs {
   }
   out [format "hold: %s, %d cells before %s, room %.1f ps" $name $count $pin $room]
 }
+# HOLD FROM REGISTERS
+# With ECO_REGISTER_HOLD set, each end of a path from a register whose hold slack at the fast
+# corner lies under ECO_HOLD_ROOM gets hold cells before its pin, on fill sites beside the end's
+# cell, until it has that room. The cell drives that pin alone, so the other loads of the net keep
+# their timing. On the released block these are shift paths from a flop's QN straight to the next
+# flop's SI, which the clock wires' spacing rule left a few ps short after routing.
+set register_ends 0
+if {[info exists ::env(ECO_REGISTER_HOLD)] && $::env(ECO_REGISTER_HOLD) ne ""} {
+  set ends [find_timing_paths -path_delay min -corner fast -from [all_registers] -slack_max $hold_room \
+    -group_path_count 100000 -endpoint_path_count 1]
+  foreach end $ends {
+    set pin [get_full_name [$end pin]]
+    set load [sta::sta_to_db_pin [$end pin]]
+    if {[get_property [$end pin] is_port]} continue
+    lassign [[$load getInst] getLocation] x_target y_target
+    set slack [get_property $end slack]
+    set count 0
+    while {$slack < $hold_room} {
+      if {[incr count] > $::env(ECO_HOLD_CELLS_MAX)} {
+        error [format "%s: %.1f ps of hold after %d hold cells" $pin $slack [expr {$count - 1}]]
+      }
+      lappend touched_nets [[$load getNet] getName]
+      set index [llength $added]
+      insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [list $pin] \
+        -buffer_name eco_hold_$index -net_name eco_hold_$index
+      set inst ""
+      foreach iterm [[$load getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set inst [$iterm getInst] }
+      }
+      if {$inst eq "" || ![string match eco_hold_* [$inst getName]]} { error "no hold cell drives $pin" }
+      place_on_fill $inst $x_target $y_target
+      lappend added [$inst getName]
+      lappend touched_nets [[$load getNet] getName]
+      set path [lindex [find_timing_paths -path_delay min -corner fast -to [get_pins $pin] -group_path_count 1] 0]
+      set slack [get_property $path slack]
+    }
+    out [format "hold: %d cells before %s, hold %.1f ps" $count $pin $slack]
+    incr register_ends
+  }
+  out [format "hold: %d ends of paths from registers had under %s ps at the fast corner" $register_ends $hold_room]
+}
 foreach name $locked {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }

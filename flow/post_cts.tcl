@@ -181,6 +181,28 @@ while {[llength $pending]} {
 }
 foreach net $trunk { assign_ndr -ndr clock_trunk -net [$net getName] }
 utl::info FLW 943 "Trunk rule on [llength $trunk] clock nets."
+# With CLOCK_RULE_ALL set, every other net of the core clock below the trunk, through the gates
+# down to the registers, takes the same rule. The wider spacing cuts the coupling of the clock
+# wires, whose charge is most of the clock network's power.
+if {[env_var_exists_and_non_empty CLOCK_RULE_ALL]} {
+  set below_trunk {}
+  set pending [list [[$block findBTerm clk] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[lsearch -exact $trunk $net] < 0} { lappend below_trunk $net }
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      set inst [$load getInst]
+      if {[regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+      }
+    }
+  }
+  foreach net $below_trunk { assign_ndr -ndr clock_trunk -net [$net getName] }
+  utl::info FLW 949 "Trunk rule also on [llength $below_trunk] clock nets below the trunk."
+}
 
 # SPARES
 # The tree stands, so the spare flops and gates are kept from repair again.
@@ -194,6 +216,16 @@ read_sdc $::env(TREE_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# CHAIN ENDS
+# With SCAN_END_SKEW set, each core chain's head and tail become the flops nearest its ends whose
+# clock arrives within that many ps of the mean (flow/scan.tcl). Shift paths that change are
+# repaired below with the rest.
+if {[env_var_exists_and_non_empty SCAN_END_SKEW]} {
+  source flow/scan.tcl
+  center_chain_ends $::env(SCAN_END_SKEW) $::env(RESULTS_DIR)/scan_chains.txt
+  estimate_parasitics -placement
+}
 
 # TIMING REPAIR
 repair_timing_helper

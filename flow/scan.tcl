@@ -332,3 +332,180 @@ proc build_scan_enable_tree {leaf_fanout branch_fanout strip_height} {
   }
   utl::info FLW 936 "scan_en tree: [llength $loads] branches over leaves of $leaf_fanout loads."
 }
+
+# CHAIN ENDS NEAR THE MEAN CLOCK ARRIVAL
+# Sign-off budgets the ports from the mean clock arrival at the registers and holds every
+# register on a port path within 5% of the period of it. The head of a chain takes scan_in and
+# its tail drives scan_out, so they are port registers too, but the stitcher picks them by
+# location, before the tree exists. Once the tree stands, each core chain's head becomes the
+# flop nearest the chain's start whose clock arrives within `skew` ps of the mean, and its
+# tail the nearest such flop to the chain's end; the flops between keep their order. Spare
+# flops and synchronizer stages stay where they are. The chains are read from the database, so
+# a rerun of the stage gives the same order, and the chain file is written anew from them.
+
+# Loads of a net, past buffers (a port's own scan_out buffer is a load)
+proc loads_past_buffers {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach pin [$current getITerms] {
+      if {[$pin isOutputSignal]} continue
+      set inst [$pin getInst]
+      if {[string match BUF* [[$inst getMaster] getName]] && ![string match scan_out_buffer_* [$inst getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend pending $output }
+      } else {
+        lappend found $pin
+      }
+    }
+  }
+  return $found
+}
+
+# The flops of chain `index` in shift order, traced from scan_in through each SI pin
+proc traced_chain {block index} {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set members {}
+  while {1} {
+    set next ""
+    foreach pin [loads_past_buffers $net] {
+      if {[[$pin getMTerm] getName] ne "SI"} continue
+      if {$next ne ""} { utl::error FLW 970 "Chain $index forks at [$net getName]." }
+      set next [$pin getInst]
+    }
+    if {$next eq ""} break
+    if {[llength $members] > 100000} { utl::error FLW 971 "Chain $index does not end." }
+    lappend members $next
+    set net [[$next findITerm QN] getNet]
+    if {$net eq "NULL"} break
+  }
+  if {![llength $members]} { utl::error FLW 972 "scan_in\[$index\] reaches no flop." }
+  return $members
+}
+
+# Removes the buffers that drive `net` and nothing else, back to the first cell that is no buffer
+proc remove_unloaded_buffers {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver ""
+    set loads 0
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver [$pin getInst] } else { incr loads }
+    }
+    if {$loads || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} return
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# Latest arrival of the rising clock edge at a flop's clock pin, in ps
+proc clock_arrival {inst} {
+  get_property [sta::db_to_sta_pin [$inst findITerm CLK]] arrival_max_rise
+}
+
+proc center_chain_ends {skew chain_file} {
+  set block [ord::get_db_block]
+  set chains 0
+  while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} { incr chains }
+
+  set sum 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[clock_source [$inst findITerm CLK]] ne "clk"} continue
+    set sum [expr {$sum + [clock_arrival $inst]}]
+    incr count
+  }
+  if {!$count} { utl::error FLW 975 "No scan flop on clk." }
+  set mean [expr {$sum / $count}]
+
+  set file [open $chain_file w]
+  set moved 0
+  set worst_before 0.0
+  set worst_after 0.0
+  set farthest_step 0
+  for {set index 0} {$index < $chains} {incr index} {
+    set members [traced_chain $block $index]
+    set clock [clock_source [[lindex $members 0] findITerm CLK]]
+    if {$clock eq "clk" && [llength $members] > 2} {
+      set old_head [lindex $members 0]
+      set old_tail [lindex $members end]
+      set worst_before [expr {max($worst_before, abs([clock_arrival $old_head] - $mean), abs([clock_arrival $old_tail] - $mean))}]
+      foreach end {head tail} {
+        set order [expr {$end eq "head" ? [lsearch -all $members *] : [lreverse [lsearch -all $members *]]}]
+        set best ""
+        set best_distance 0.0
+        foreach position $order {
+          set inst [lindex $members $position]
+          if {$end eq "tail" && $position == 0} continue
+          if {[regexp {^spare_|stage[12](\$|\[)} [$inst getName]]} continue
+          set distance [expr {abs([clock_arrival $inst] - $mean)}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best $position
+            set best_distance $distance
+          }
+          if {$distance <= $skew} break
+        }
+        if {$best eq ""} { utl::error FLW 976 "Chain $index has no flop for its $end." }
+        set inst [lindex $members $best]
+        set members [lreplace $members $best $best]
+        if {$end eq "head"} {
+          set members [linsert $members 0 $inst]
+        } else {
+          lappend members $inst
+        }
+        set steps [expr {$end eq "head" ? $best : [llength $members] - 1 - $best}]
+        set farthest_step [expr {max($farthest_step, $steps)}]
+      }
+      set worst_after [expr {max($worst_after, abs([clock_arrival [lindex $members 0]] - $mean), abs([clock_arrival [lindex $members end]] - $mean))}]
+
+      # Stitched again in the new order: the head takes the net that fed the old head (scan_in
+      # or its port buffer), and the scan_out driver the new tail's QN. Every pin is taken off
+      # first and put on its new net after, so that no net is left without loads on the way;
+      # only buffers that then feed nothing are removed.
+      set sources [list [[$old_head findITerm SI] getNet]]
+      foreach inst $members {
+        set source [[$inst findITerm QN] getNet]
+        if {$source eq "NULL"} {
+          set source [odb::dbNet_create $block "[$inst getName]_scan"]
+          [$inst findITerm QN] connect $source
+        }
+        lappend sources $source
+      }
+      set driver [$block findInst "scan_out_inverter_$index"]
+      if {$driver eq "NULL"} { set driver [$block findInst "scan_out_buffer_$index"] }
+      if {$driver eq "NULL"} { utl::error FLW 973 "Chain $index has no scan_out driver." }
+      # The port's buffer is kept from repair, and the kept mark must be off while its input moves.
+      set kept [$driver isDoNotTouch]
+      $driver setDoNotTouch 0
+      set pins [lmap inst $members { $inst findITerm SI }]
+      lappend pins [$driver findITerm A]
+      set old_nets {}
+      foreach pin $pins source $sources {
+        if {[$pin getNet] eq $source} continue
+        lappend old_nets [$pin getNet]
+        $pin disconnect
+        $pin connect $source
+        incr moved
+      }
+      foreach net $old_nets { remove_unloaded_buffers $net }
+      $driver setDoNotTouch $kept
+      if {[string match scan_out_inverter_* [$driver getName]]} {
+        lassign [[lindex $members end] getLocation] x y
+        $driver setLocation $x $y
+        $driver setPlacementStatus PLACED
+      }
+    }
+    puts $file "chain $index $clock [llength $members]"
+    set inverted 0
+    foreach inst $members {
+      puts $file "[$inst getName] [expr {$inverted ? "inverted" : "true"}]"
+      set inverted [expr {!$inverted}]
+    }
+  }
+  close $file
+  utl::info FLW 974 [format "Chain ends within %.0f ps of the mean clock arrival where a chain has one: %d scan pins moved, ends up to %d flops from the old ones; farthest end %.1f ps from the mean, %.1f ps before." \
+    $skew $moved $farthest_step $worst_after $worst_before]
+}
