@@ -343,11 +343,15 @@ chain i.
 ========= ============ ================================================ ==================
 Chains    Clock        Flops                                            End of chain
 ========= ============ ================================================ ==================
-0 to 30   ``clk``      1,085 in chains 2, 5, 8, 11, 14, 16, 19, 22, 25, inverter
-                       28 and 30
-0 to 30   ``clk``      1,084 in the other 20 chains                     buffer
+0 to 30   ``clk``      1,089 in the even chains 0 to 30                 inverter
+0 to 30   ``clk``      1,090 in the odd chains 1 to 29                  buffer
 31        ``ring_clk`` 149                                              inverter
 ========= ============ ================================================ ==================
+
+The chains are stitched by location after global placement. Once the clock tree is built, each
+core chain's first and last flop are taken again from the flops nearest its ends whose clock
+arrives within 15 ps of the mean arrival at the tree stage, because the chain's ends time the
+scan ports against that mean like every other port register.
 
 The kit's scan flop (SDFH) has only a QN output, so the data is inverted at every stage of a chain.
 A chain of odd length ends in an inverter and one of even length in a buffer, so every chain passes

@@ -28,7 +28,11 @@ test for each (run record of the mends of release 1.4). The block with the mends
 spares beside the ring as a metal-only ECO, so from 9134d70 on the released block
 is the patched copy laid out anew by the flow (``make block``), and ``make signoff`` signs off the
 base and that block. ``make metal-eco``, the ECO of release 1.4, stays in the tree and runs at
-50fca59. No release is declared for it yet.
+50fca59. The released block of d2d9a2b, whose flow takes the scan chains' ends near the mean clock
+arrival, spaces every core clock wire as the trunk and gives every register path 10 ps of hold in
+the ECO stage, passed a whole sign-off run with ``--record`` (``SIGNOFF PASS crepe_ilf_eco: 31
+passed``; run record of the mends of release 1.4). No release run of it has been made, so no
+release is declared for it yet.
 
 Release 1.4
 -----------

@@ -489,7 +489,8 @@ In ``shift``, ``scan_en`` is 1 and both clocks run at 10 ns. Full scan uses mux-
 domain has 31 chains of at most 1,200 flops, balanced and stitched by placement after global
 placement, and the ring domain has one chain of its own. The first synthesis gave 33,200 flops, so
 31 chains hold about 1,070 flops each. No chain ends on a synchronizer's first
-stage. Every clock gate takes ``scan_en`` on its test enable. The block returns from ``shift`` to
+stage. Each chain's end registers are port registers, so they are held to the port registers'
+window around the mean clock arrival like the others (Clock distribution). Every clock gate takes ``scan_en`` on its test enable. The block returns from ``shift`` to
 ``func`` only through a reset of both domains that ends after ``scan_en`` has fallen. Its outputs are
 not defined until then.
 

@@ -70,4 +70,7 @@ Run                                             Commit   Stage                  
 `Metal ECO, ring kept <mends_1_4.rst>`_         scratch  metal ECO, 43-net cone               -44.8      n/a        n/a        not run   not run  81 spares, 8 nets over slew
 `Block laid out anew <mends_1_4.rst>`_          scratch  sign-off --only, aims 45 and 50 ps   +61.1      0          +8.0       0         not run  std 17.293 and 17.232 mW
 `Released block, --record <mends_1_4.rst>`_     9134d70  sign-off --record, port skew         +61.1      0          +8.0       0         0        29 passed, clocks failed, std 17.232
+`Chain ends near the mean <mends_1_4.rst>`_     scratch  sign-off --only, clocks passed       +40.3      0          +7.2       not run   not run  port skew 29.5 ps, std 17.264 mW
+`Spaced clock wires <mends_1_4.rst>`_           scratch  sign-off --only, before ECO stage    +49.1      0          +2.0       not run   0        clock 6.400 mW, std 17.139 mW
+`Released block, PASS <mends_1_4.rst>`_         d2d9a2b  sign-off --record, SIGNOFF PASS      +51.3      0          +8.2       0         0        31 passed, port skew 26.0, std 17.149
 ==============================================  =======  ===================================  =========  =========  =========  ========  =======  =========================================

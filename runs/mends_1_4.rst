@@ -169,10 +169,81 @@ wires that follow. Sign-off's clocks, slack, electrical, frozen and rebuilt chec
 
 So the spare flop was one case of a wider cause: sign-off counts the chains' end registers as port
 registers, and in the released block's tree some of them sit on leaves about 53 ps after the mean,
-which the base's did not. That stays open.
+which the base's did not.
+
+Chain ends, clock wires and register hold
+-----------------------------------------
+
+Three changes of d2d9a2b close the port skew and the standard-cell bound. Each applies to the
+released block alone (``BLOCK=1``), and the base's final DEF is the same as before (compared by
+MD5 after a rebuild).
+
+**Chain ends.** ``flow/scan.tcl`` traces each chain from its ``scan_in`` once the tree stands and
+takes as the core chain's head and tail the flops nearest its ends whose clock arrives within
+``SCAN_END_SKEW`` (15 ps) of the mean at the tree stage, spare flops and synchronizer stages
+aside. It then stitches the chain in that order and writes the chain file anew from the database.
+A first form that looked only among the 24 flops at each end left the farthest end 53.5 ps from
+the mean (54.7 ps before), because in the banks of ``u_lbc`` whole stretches of a chain hang on
+late leaves. The form kept moved 84 scan pins, with ends up to 162 flops from the old ones and
+the farthest 14.8 ps from the mean at the tree stage. On the routed block the chain ends lay within
+19.6 ps of the mean at SS (the flow's own extraction), the scan shift passed on 32 chains, and
+sign-off's ``clocks`` check passed with 29.5 ps of port skew. That layout's setup, though, came
+out +40.3 ps and its standard cells 17.264 mW, because the repair after the tree took another
+course.
+
+**Clock wires.** Sign-off's power per cell of the block and the base (the base's power check run
+alone on its build) showed where the block's 0.35 mW went: the tree's buffers +0.132 mW, the
+flat logic +0.119 mW, the repair buffers +0.095 mW and the hold buffers +0.026 mW, while the
+units' registers drew the same. The tree draws more with fewer buffers (1,706 tree buffers against
+1,762, the same sinks), from which we take it that its wires carry more charge. With ``CLOCK_RULE_ALL`` every net of the core clock below
+the trunk takes the trunk's rule of double spacing (3,467 nets). On a trial build the clock
+network read 6.400 mW against 6.454 mW and the standard cells 17.139 mW before the ECO stage, with
+the router's count of violations still 0 and 1 % more wire. The same build showed the cost: 92
+shift paths from a flop's QN straight to the next flop's SI came out of routing under 10 ps of
+hold at FF, the worst at 2.4 ps, because the tree was timed without the rule's spacing.
+``repair_timing -recover_power``, tried at the tree stage with 60 ps kept, resized no cell, as it
+had on release 1.2's routed block, and was dropped.
+
+**Register hold.** With ``ECO_REGISTER_HOLD`` the ECO stage gives every end of a path from a
+register under ``ECO_HOLD_ROOM`` (10 ps) at FF a hold cell before its pin, on fill sites, as it
+already did at the inputs. It added one cell at each of the 92 ends (141 cells with the inputs'),
+and the router's count of violations stayed 0.
+
+Sign-off's clocks, slack, electrical, frozen, power, routing and goals checks on the build of
+d2d9a2b (the two goals whose figures come from checks left out could not be judged)::
+
+    PASS  clocks       16 of 16 items passed
+            port_skew/func/SS/clk 0.026006 ns (at most 0.04715),
+            u_pack.flt_ready_q$_DFF_P_/CLK at 0.4088, mean 0.3828; 0 of 265 port registers over
+    PASS  power        4 of 4 items passed
+    pass std_cell_power_bound_mw 17.149 (at most 17.187)
+    figures: setup_slack_ns=0.051266 hold_slack_ns=0.008178 clock_power_bound_mw=6.4002
+    std_cell_power_bound_mw=17.149 clock_arrival_budget_ns=0.38279
+
+The standard cells are within the bound by 0.038 mW, less than the 0.10 mW that placements of one
+structure spread over, so a later layout can cross it again.
+
+The whole run with ``--record`` (``make signoff-eco``) on the build of d2d9a2b ended
+``SIGNOFF PASS crepe_ilf_eco: 31 passed; not applicable: antenna, levels, record``::
+
+    PASS  clocks       16 of 16 items passed
+    PASS  goals        8 of 8 items passed
+    figures: bench_ctu_cycles=3249 synth_cells=88399 die_area_um2=64538 power_mw=70.476
+    setup_slack_ns=0.051266 hold_slack_ns=0.008178 clock_power_bound_mw=6.4002
+    std_cell_power_bound_mw=17.149 clock_arrival_budget_ns=0.38279
+
+Bench 16 of 16, gatesim 24 of 24, coverage, mutants (the same four survivors in ``ilf_sao``,
+``ilf_dbk_output``, ``crepe_ilf`` and ``ilf_param``, within the bars), equiv 6 of 6, rtl, frozen
+7 of 7, DRC, LVS 7 of 7, IR (0.87% on VSS), routing, crossings and the planted fault passed. The
+project's steps passed too: scan shift on 32 chains, the reset simulation, cell figures (115,296
+cells, SLVT 4.5%, spares 0.80% with the farthest flop 27.9 um from a spare gate, 99.0% of flops
+gated, port registers on port nets 27.7 ps from the mean at SS against 30 ps), the views
+(least hold room at an input 10.1 ps) and the power ratios (idle 4.4%, stream 42.0% of full load).
+The run wrote the released block's figures into ``runs/signoff.csv``. The pending list is empty
+from d2d9a2b on.
 
 What was not run
 ----------------
 
 - The gate-level runs of the new tests ran only inside sign-off's ``gatesim`` (24 of 24).
-- No whole sign-off run of the build of 4598091, and no release run (``make signoff --release`` in a clean clone) was made of this commit.
+- No release run (``make signoff --release`` in a clean clone) was made of d2d9a2b or later.
