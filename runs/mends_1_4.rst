@@ -246,4 +246,7 @@ What was not run
 ----------------
 
 - The gate-level runs of the new tests ran only inside sign-off's ``gatesim`` (24 of 24).
-- No release run (``make signoff --release`` in a clean clone) was made of d2d9a2b or later.
+- In a clean clone of 1e58a92 with an empty build folder, ``make signoff-eco`` with ``--release``
+  ended ``SIGNOFF PASS crepe_ilf_eco: 32 passed; not applicable: antenna, levels``; the record
+  check found the figures equal to those of the run above. The release run of both
+  configurations (``make signoff --release``, the base too) was not made.
