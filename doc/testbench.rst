@@ -180,6 +180,12 @@ Run              Case         Stimulus and checks
                               input then goes on, STATUS is read until halted, a least reset comes
                               while halted, a STATUS read in the first ring cycle after it must show
                               neither ``halted`` nor an error, and the picture runs again whole.
+                              The patched bench adds, before the part with hold, a least core reset
+                              in each of the 12 cycles from the take of the first CTU record of the
+                              128 x 72 picture. The resets act 3 to 14 cycles after the record and
+                              the filters take the picture's first pass 7 to 8 cycles after it, so a
+                              reset falls in each cycle around these takes. After each reset the
+                              64 x 48 picture must come out whole and exact.
                               The patched bench then resets the core late in accesses to SCRATCH:
                               the two cases of the defect record and 96 reads and writes with
                               ``rst_n`` falling from 48 ns before to 161 ns after the access's last
@@ -213,6 +219,13 @@ of every run.
 
 The sign-off command plants one fault of our own (``tests/faults/stale_rows.patch``), a line buffer
 that drops the row writes of the second luma bank below address 180, and expects the bench to fail.
+For the released block it plants a second one (``tests/faults/alf_setup_reset.patch``): ALF keeps
+its setup flag, the cycle after a take, through a core reset. A reset in that cycle then leaves ALF
+starting the cut pass once the reset ends, while SAO sends the rows of the next picture, and the
+``core_reset`` run of the patched bench must fail. It fails in the sweep of resets from a picture's
+first CTU record: on the patched RTL an assertion of ALF stops the run, and with assertions off the
+first luma samples of the 64 x 48 picture mismatch at ``flt_data``. The locked bench has no reset
+in that cycle and passes this fault.
 The wide picture of the stale case has a gentle gradient for this reason. With the steep gradients
 of the other cases most of a 1024-sample row clipped to 0, which is also what the macro model holds
 in Verilator before its first write, so the bench in Verilator passed the fault and only the
@@ -381,6 +394,11 @@ Limits
 - The rule that a write answered normally was performed cannot be seen at the ports in the late
   reset sweep, because the core reset clears SCRATCH either way. The bench checks the echoed data
   and SCRATCH after the reset.
+- The sweep of core resets in ``core_reset`` covers the cycles around the takes of a picture's
+  first pass from an idle block, whose timing the bench sets through the side records. The takes of
+  later passes depend on the filters' progress and no reset is placed at them on purpose, so a
+  register that is only set at those takes and keeps its value through a reset is found only if it
+  is also set at a first pass.
 - Values and order are checked, but cycle timing is not, apart from the pacing and throughput
   figures and the bounds on ``halted`` and the counts. A change that only moves a handshake by a cycle
   or two, such as a later change of the pass set, passes. The ``halted`` check is as tight as a ring

@@ -1,7 +1,8 @@
 Testbench of the released block: halted, hold with and without output stalls, resets while halted,
 CTU_COUNT and PICTURE_COUNT against the port, ID version 2, deblocking off at a paced input, tag
 errors at a CTU's first position, ring framing after partial frames and at the end of a ring reset,
-late core resets in an access, and shift mode.
+late core resets in an access, core resets in each cycle around the takes of a picture's first pass,
+and shift mode.
 --- a/tb/crepe_ilf_tb.sv
 +++ b/tb/crepe_ilf_tb.sv
 @@ -20,6 +20,7 @@
@@ -23,7 +24,14 @@ late core resets in an access, and shift mode.
  
    // TIMING
    localparam real RING_PERIOD_NS = 10.0;
-@@ -43,7 +46,14 @@
+@@ -37,13 +40,21 @@
+   localparam int  RESET_CYCLES = 8;                   // least reset pulse of either domain
+   localparam int  RESET_ACT_CYCLES = 6;               // edges from assertion until the ports close
+   localparam int  READY_AFTER_RESET = 8;              // cycles from release until rec_ready and side_ready
++  localparam int  PASS_RESET_CYCLES = 12;             // resets, one a cycle, from a picture's first CTU record on
+   localparam int  CTU_CYCLE_LIMIT = 3300;
+   localparam int  IDLE_CYCLES = 40000;
+   localparam int  HOLD_CYCLES = 5000;
    localparam int  STALL_LIMIT = 20000;
    localparam longint RUN_LIMIT = 3000000;
    localparam int  REPORT_LIMIT = 10;
@@ -38,7 +46,7 @@ late core resets in an access, and shift mode.
  
    // 4K60 pacing. A 3840 x 2160 picture has 60 x 34 = 2,040 CTUs (the bottom row is 48 lines tall
    // but starts like any other), so at 1.06 GHz a CTU may start every 1.06e9 / (60 x 2,040) = 8,660 cycles.
-@@ -57,6 +67,12 @@
+@@ -57,6 +68,12 @@
    localparam int READY_ALWAYS = 0;
    localparam int READY_RANDOM = 1;
    localparam int READY_HOLD = 2;
@@ -51,7 +59,7 @@ late core resets in an access, and shift mode.
  
    // DUT PORTS
    logic                   clk;
-@@ -132,6 +148,7 @@
+@@ -132,6 +149,7 @@
    int     core_release_edges;                         // clk edges since rst_n last rose
    bit     reset_has_acted;
    bit     core_in_long_reset;
@@ -59,7 +67,7 @@ late core resets in an access, and shift mode.
  
    // CASE DATA
    logic [31:0] size_mem [6];
-@@ -162,6 +179,8 @@
+@@ -162,6 +180,8 @@
    // PICTURES SENT, IN ORDER
    int entry_picture [MAX_ENTRIES];
    bit entry_broken [MAX_ENTRIES];
@@ -68,7 +76,7 @@ late core resets in an access, and shift mode.
    int entry_received [MAX_ENTRIES];
    int entries;
  
-@@ -182,6 +201,7 @@
+@@ -182,6 +202,7 @@
    int           region_y1;
    longint       samples_checked;
    longint       stall_cycles;
@@ -76,7 +84,7 @@ late core resets in an access, and shift mode.
    int           completed_ctus;
    int           completed_pictures;
    bit           offer_pending;
-@@ -201,10 +221,13 @@
+@@ -201,10 +222,13 @@
    bit     rec_request;
    bit     side_busy;
    bit     rec_busy;
@@ -90,7 +98,7 @@ late core resets in an access, and shift mode.
    longint rec_beats_sent;
    longint ctu_start_cycle [MAX_CTUS];
  
-@@ -212,6 +235,7 @@
+@@ -212,6 +236,7 @@
    int          ring_cycle;                            // rising ring_clk edges so far
    int          ring_reset_edges;
    int          tx_edge;                               // edge that samples the first byte sent
@@ -98,7 +106,7 @@ late core resets in an access, and shift mode.
    logic [47:0] rx_frame [64];
    int          rx_length [64];
    int          rx_edge [64];
-@@ -291,7 +315,8 @@
+@@ -291,7 +316,8 @@
    endfunction
  
    // ALF output region of a pass, half-open in plane coordinates
@@ -108,7 +116,7 @@ late core resets in an access, and shift mode.
      int columns;
      int rows;
      int cx;
-@@ -302,12 +327,25 @@
+@@ -302,12 +328,25 @@
      cx = pass % columns;
      cy = pass / columns;
      sub = plane == 0 ? 1 : 2;
@@ -138,7 +146,7 @@ late core resets in an access, and shift mode.
    task automatic order_start(input int e);
      order_entry = e;
      order_lost = 1'b0;
-@@ -418,6 +456,30 @@
+@@ -418,6 +457,30 @@
      return completed_ctus + (order_entry == check_entry && check_entry < entries ? order_pass : 0);
    endfunction
  
@@ -169,7 +177,7 @@ late core resets in an access, and shift mode.
    task automatic report_missing();
      int           e;
      int           picture;
-@@ -455,7 +517,7 @@
+@@ -455,7 +518,7 @@
      if (cycle > RUN_LIMIT) fail_now("watchdog: run limit reached");
  
      // ports after reset
@@ -178,7 +186,7 @@ late core resets in an access, and shift mode.
        reset_has_acted = 1'b1;
        if ($isunknown({rec_ready, side_ready, flt_valid, scan_out}))
          fail($sformatf("unknown control output: rec_ready %b side_ready %b flt_valid %b scan_out %h", rec_ready,
-@@ -469,13 +531,14 @@
+@@ -469,13 +532,14 @@
      if (core_release_edges == READY_AFTER_RESET && (rec_ready !== 1'b1 || side_ready !== 1'b1))
        fail($sformatf("%0d cycles after core reset: rec_ready %b side_ready %b", READY_AFTER_RESET, rec_ready, side_ready));
  
@@ -195,7 +203,7 @@ late core resets in an access, and shift mode.
        if (offer_pending && flt_valid !== 1'b1)
          fail("flt_valid fell before the waiting beat was taken");
        else if (offer_pending && {flt_plane, flt_x, flt_y, flt_data} !== offer_beat)
-@@ -493,6 +556,14 @@
+@@ -493,6 +557,14 @@
    always @(negedge clk) begin
      case (ready_mode)
        READY_HOLD: flt_ready = 1'b0;
@@ -210,7 +218,7 @@ late core resets in an access, and shift mode.
        READY_RANDOM: begin
          if (ready_run == 0) begin
            flt_ready = $urandom_range(0, 99) >= ready_low_percent;
-@@ -552,6 +623,29 @@
+@@ -552,6 +624,29 @@
  
    // SAMPLE DRIVER
  
@@ -240,7 +248,7 @@ late core resets in an access, and shift mode.
    task automatic drive_rec(input int first, input int last);
      @(negedge clk);
      for (int e = first; e <= last && !stream_abort; e++) begin
-@@ -560,6 +654,7 @@
+@@ -560,6 +655,7 @@
        for (int b = pic_beat_first[picture]; b < pic_beat_end[picture] && !stream_abort; b++) begin
          logic [67:0] beat;
          bit          ctu_start;
@@ -248,7 +256,7 @@ late core resets in an access, and shift mode.
          rec_valid = 1'b0;
          beat = rec_mem[b];
          ctu_start = beat[67:64] == 0 && beat[57:52] == 0 && beat[45:40] == 0;
-@@ -568,6 +663,12 @@
+@@ -568,6 +664,12 @@
            $display("tag error injected: beat of x=%0d y=%0d sent with x=%0d", rec_mem[b][63:52], beat[51:40],
                     beat[63:52]);
          end
@@ -261,7 +269,7 @@ late core resets in an access, and shift mode.
  
          if (ctu_start) begin
            while (side_records_sent <= rec_ctus_started && !stream_abort) @(negedge clk);
-@@ -576,22 +677,27 @@
+@@ -576,22 +678,27 @@
              @(negedge clk);
          end
          while (rec_gap_percent > 0 && $urandom_range(0, 99) < rec_gap_percent) @(negedge clk);
@@ -299,7 +307,7 @@ late core resets in an access, and shift mode.
        end
      end
      rec_valid = 1'b0;
-@@ -614,6 +720,8 @@
+@@ -614,6 +721,8 @@
      stream_abort = 1'b0;
      side_records_sent = 0;
      rec_ctus_started = 0;
@@ -308,7 +316,7 @@ late core resets in an access, and shift mode.
      side_busy = 1'b1;
      rec_busy = 1'b1;
      side_request = 1'b1;
-@@ -633,10 +741,29 @@
+@@ -633,10 +742,29 @@
      e = entries;
      entry_picture[e] = picture;
      entry_broken[e] = broken;
@@ -338,7 +346,7 @@ late core resets in an access, and shift mode.
    task automatic send_case(output int last);
      int first;
      int e;
-@@ -819,13 +946,13 @@
+@@ -819,13 +947,13 @@
    always @(posedge ring_clk) begin
      ring_cycle <= ring_cycle + 1;
      if (ring_reset_edges < 1000000) ring_reset_edges <= ring_reset_edges + 1;
@@ -354,7 +362,7 @@ late core resets in an access, and shift mode.
        rx_count = 0;
      end else if (ring_out_valid === 1'b1) begin
        if ($isunknown(ring_out_data)) fail("unknown ring_out_data in a valid byte");
-@@ -871,6 +998,7 @@
+@@ -871,6 +999,7 @@
        ring_in_data = frames[95 - 8*i -: 8];
      end
      @(negedge ring_clk);
@@ -362,7 +370,7 @@ late core resets in an access, and shift mode.
      ring_in_valid = 1'b0;
      ring_in_data = 8'h00;
    endtask
-@@ -999,6 +1127,81 @@
+@@ -999,6 +1128,81 @@
      reg_expect(REG_ID, ID_VALUE, what);
    endtask
  
@@ -444,7 +452,7 @@ late core resets in an access, and shift mode.
    task automatic ring_pass(input logic [47:0] frame, input int count, input string what);
      logic [47:0] response;
      int          length;
-@@ -1049,6 +1252,40 @@
+@@ -1049,6 +1253,40 @@
      core_reset_release();
    endtask
  
@@ -485,7 +493,7 @@ late core resets in an access, and shift mode.
    task automatic ring_reset_pulse();
      $display("ring reset at %0.3f ns, after %0d core-register accesses", $realtime, crossings);
      ring_rst_n = 1'b0;
-@@ -1150,7 +1387,9 @@
+@@ -1150,7 +1388,9 @@
      reg_write(REG_SCRATCH, 32'h5a3c_f069);
      reg_write(REG_CTRL, 32'hffff_fffd);
      reg_expect(REG_CTRL, 32'h1, "CTRL with hold set");
@@ -495,7 +503,7 @@ late core resets in an access, and shift mode.
      reg_write(REG_ID, 32'h0bad_0bad);
      reg_write(REG_STATUS, 32'h7);
      reg_write(REG_CTU_COUNT, 32'h1234);
-@@ -1211,6 +1450,29 @@
+@@ -1211,6 +1451,29 @@
      while (cycle - start < IDLE_CYCLES) @(posedge clk);
      reg_expect(REG_CTU_COUNT, 32'h0, "CTU_COUNT after idle");
      $display("idle: %0d cycles", cycle - start);
@@ -525,7 +533,7 @@ late core resets in an access, and shift mode.
    endtask
  
    task automatic test_pace();
-@@ -1232,6 +1494,8 @@
+@@ -1232,6 +1495,8 @@
    task automatic test_rows();
      int          last;
      int          started;
@@ -534,7 +542,7 @@ late core resets in an access, and shift mode.
      logic [31:0] count_early;
      logic [31:0] count_late;
      load_case("rows");
-@@ -1246,7 +1510,9 @@
+@@ -1246,7 +1511,9 @@
      // The CTUs begun before the write had started in the block, so their passes must leave in full.
      started = rec_ctus_started;
      reg_write(REG_CTRL, 32'h1);
@@ -545,7 +553,7 @@ late core resets in an access, and shift mode.
      reg_read(REG_CTU_COUNT, count_early);
      repeat (3000) @(posedge clk);
      reg_read(REG_CTU_COUNT, count_late);
-@@ -1260,10 +1526,20 @@
+@@ -1260,10 +1527,20 @@
        fail($sformatf("CTRL hold: %0d passes have left of the %0d CTUs begun before the hold", passes_output(), started));
      if (rec_ctus_started >= ctus) fail("CTRL hold: every CTU started, so the hold was not seen");
      reg_expect(REG_CTRL, 32'h1, "CTRL while holding");
@@ -557,17 +565,17 @@ late core resets in an access, and shift mode.
 +    // Hold cleared and set again at once: the waiting CTU starts at the clearing edge and is the
 +    // only pass to leave.
 +    halted_passes = passes_output();
-+    reg_write(REG_CTRL, 32'h0);
+     reg_write(REG_CTRL, 32'h0);
 +    reg_write(REG_CTRL, 32'h1);
 +    wait_halted("CTRL hold set again", rec_ctus_done);
 +    if (passes_output() != halted_passes + 1)
 +      fail($sformatf("CTRL hold set again: %0d passes out, expected %0d", passes_output(), halted_passes + 1));
-     reg_write(REG_CTRL, 32'h0);
++    reg_write(REG_CTRL, 32'h0);
 +    reg_expect(REG_STATUS, STATUS_BUSY, "STATUS with hold cleared");
  
      wait_drivers();
      wait_outputs(last);
-@@ -1285,6 +1561,12 @@
+@@ -1285,6 +1562,12 @@
      ready_mode = READY_RANDOM;
      ready_low_percent = 30;
      run_whole_case("edges", 2'b00);
@@ -580,7 +588,7 @@ late core resets in an access, and shift mode.
    endtask
  
    task automatic test_corner();
-@@ -1302,37 +1584,96 @@
+@@ -1302,37 +1585,96 @@
    endtask
  
    task automatic test_random();
@@ -682,7 +690,7 @@ late core resets in an access, and shift mode.
      int          broken;
      logic [31:0] status;
      load_case("pictures");
-@@ -1359,6 +1700,45 @@
+@@ -1359,13 +1701,55 @@
      wait_drivers();
      wait_outputs(e);
      final_status(2'b00);
@@ -728,15 +736,18 @@ late core resets in an access, and shift mode.
    endtask
  
    // Least core resets in a CTU with ALF off, at odd and even access counts and several ring phases,
-@@ -1366,6 +1746,7 @@
-   // between two pictures that start at the same CTU position.
+   // then a long one, then the rows case whole, then a reset while an access crosses, then a reset
+-  // between two pictures that start at the same CTU position.
++  // between two pictures that start at the same CTU position, then resets in each cycle around the
++  // filters' takes of a picture's first pass, a reset while halted, resets late in a ring access,
++  // and shift with a picture in the block.
    task automatic test_core_reset();
      real         phase [4] = '{0.5, 3.0, 5.5, 8.0};
 +    longint      beats_before;
      int          target;
      int          last;
      int          first;
-@@ -1414,6 +1795,11 @@
+@@ -1414,6 +1798,11 @@
        end
        check_configuration($sformatf("after core reset %0d", event_index));
        reg_expect(REG_STATUS, 32'h0, "STATUS after core reset");
@@ -748,10 +759,30 @@ late core resets in an access, and shift mode.
      end
  
      load_case("rows");
-@@ -1459,10 +1845,180 @@
+@@ -1459,10 +1848,200 @@
      wait_drivers();
      wait_outputs(e);
      final_status(2'b00);
++
++    // A core reset in each of the PASS_RESET_CYCLES cycles from the take of the first CTU record
++    // of picture 0 of the bit8 case. The resets act on the units 3 to 14 cycles after the record,
++    // and the filters take the picture's first pass 7 to 8 cycles after it in the released
++    // block's RTL, so a reset falls in each cycle around these takes. After each reset the
++    // single-CTU picture 2 must come out whole and exact: a register that kept a take through the
++    // reset would start the cut pass of picture 0 once the reset ends.
++    for (int k = 0; k < PASS_RESET_CYCLES; k++) begin
++      load_case("bit8");
++      add_entry(0, 1'b0, e);
++      start_stream(e, e);
++      wait (side_records_sent >= 1);
++      repeat (k) @(negedge clk);
++      core_reset_pulse();
++      add_entry(2, 1'b0, e);
++      start_stream(e, e);
++      wait_drivers();
++      wait_outputs(e);
++    end
++    final_status(2'b00);
 +
 +    // A started CTU whose beats stop part way keeps halted low, however long the packer is empty.
 +    // Then a core reset while halted, an access in the first cycle after it, and the picture again.
@@ -929,7 +960,7 @@ late core resets in an access, and shift mode.
      int          last;
      logic [31:0] value;
      logic [31:0] kept;
-@@ -1495,9 +2051,73 @@
+@@ -1495,9 +2074,73 @@
        reg_expect(REG_STATUS, 32'h4, "STATUS after ring reset");
      end
  
@@ -1003,7 +1034,7 @@ late core resets in an access, and shift mode.
    endtask
  
    // MAIN
-@@ -1511,6 +2131,7 @@
+@@ -1511,6 +2154,7 @@
      core_release_edges = 1000000;
      reset_has_acted = 1'b0;
      core_in_long_reset = 1'b0;
@@ -1011,7 +1042,7 @@ late core resets in an access, and shift mode.
      entries = 0;
      check_entry = 0;
      order_entry = -1;
-@@ -1532,6 +2153,7 @@
+@@ -1532,6 +2176,7 @@
      rec_request = 1'b0;
      side_busy = 1'b0;
      rec_busy = 1'b0;

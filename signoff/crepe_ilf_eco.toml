@@ -105,6 +105,11 @@ patch = "tests/faults/stale_rows.patch"
 build = "make patched"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/alf_setup_reset.patch"
+build = "make patched"
+fails = "bench:run/test=core_reset"
+
 [frozen]
 start = "$build/start/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
