@@ -31,8 +31,11 @@ base and that block. ``make metal-eco``, the ECO of release 1.4, stays in the tr
 50fca59. The released block of d2d9a2b, whose flow takes the scan chains' ends near the mean clock
 arrival, spaces every core clock wire as the trunk and gives every register path 10 ps of hold in
 the ECO stage, passed a whole sign-off run with ``--record`` (``SIGNOFF PASS crepe_ilf_eco: 31
-passed``; run record of the mends of release 1.4). No release run of it has been made, so no
-release is declared for it yet.
+passed``; run record of the mends of release 1.4). From df980e0 on, the patched testbench also
+resets the core in each cycle around the takes of a picture's first pass, and the released block's
+configuration plants a lost reset of ALF's setup flag that this catches; the whole run was repeated
+with that bench and passed with the same figures (run record of the core resets around a pass's
+takes). No release run of it has been made, so no release is declared for it yet.
 
 Release 1.4
 -----------

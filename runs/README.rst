@@ -73,5 +73,6 @@ Run                                             Commit   Stage                  
 `Chain ends near the mean <mends_1_4.rst>`_     scratch  sign-off --only, clocks passed       +40.3      0          +7.2       not run   not run  port skew 29.5 ps, std 17.264 mW
 `Spaced clock wires <mends_1_4.rst>`_           scratch  sign-off --only, before ECO stage    +49.1      0          +2.0       not run   0        clock 6.400 mW, std 17.139 mW
 `Released block, PASS <mends_1_4.rst>`_         d2d9a2b  sign-off --record, SIGNOFF PASS      +51.3      0          +8.2       0         0        31 passed, port skew 26.0, std 17.149
-`Released block, --release <mends_1_4.rst>`_   1e58a92  sign-off --release, SIGNOFF PASS     +51.3      0          +8.2       0         0        32 passed, clean clone, block config only
+`Released block, --release <mends_1_4.rst>`_    1e58a92  sign-off --release, SIGNOFF PASS     +51.3      0          +8.2       0         0        32 passed, clean clone, block config only
+`Resets around a take <pass_resets.rst>`_       df980e0  sign-off --record, SIGNOFF PASS      +51.3      0          +8.2       0         0        31 passed, faults 2 of 2, same figures
 ==============================================  =======  ===================================  =========  =========  =========  ========  =======  =========================================
